@@ -1,5 +1,5 @@
-# The detailed router's result depends on its thread count, so the back-end stages always run on four.
-BACKEND_THREADS := 4
+# The detailed router's result depends on its thread count, so the back-end stages always run on eight.
+BACKEND_THREADS := 8
 BACKEND := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 
 .PHONY: cts grt route final final-timing

@@ -18,8 +18,9 @@ foreach inst [[block] getInsts] {
 }
 
 # pins kept off the tree
-# The tree builder gives macros a tree of their own, and balances each controller's own flops, which sit by
-# the test pins, against the whole domain. Both are taken off before the tree and joined again afterwards.
+# The tree builder gives macros a tree of their own, and balances each controller's own flops, which sit
+# beside its multiplexer on the raw clock, against the whole domain. Both are taken off before the tree and
+# joined again afterwards.
 set macro_pins {}
 foreach iterm [macro_clock_pins] {
   lappend macro_pins $iterm [[$iterm getNet] getName]

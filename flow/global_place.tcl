@@ -11,8 +11,10 @@ foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 global_placement -timing_driven -density $placement_density
 
 # clock roots at the centre of their registers
-# The placer pulls each controller's multiplexer to the scan_clk pin. They are moved to the centre of the
-# registers that they clock, and the scan_clk pin to the south edge under the midpoint of the two controllers.
+# The placer pulls each controller's multiplexer to the scan_clk pin, and its own flops to the test pins.
+# The whole controller, its flops too, is moved to the centre of the registers that it clocks, so that the
+# raw clock that feeds the flops stays short, and the scan_clk pin to the south edge under the midpoint of
+# the two controllers.
 set registers [domain_registers]
 set centres {}
 foreach {domain root} {link u_occ_link core u_occ_core ring u_ring_clock_mux} {
@@ -26,7 +28,7 @@ foreach {domain root} {link u_occ_link core u_occ_core ring u_ring_clock_mux} {
   set count [llength [dict get $registers $domain]]
   dict set centres $domain [list [expr {$x / $count}] [expr {$y / $count}]]
   foreach inst [[block] getInsts] {
-    if {![string match $root.* [$inst getName]] || [is_register $inst]} continue
+    if {![string match $root.* [$inst getName]]} continue
     $inst setLocation [dbu [expr {$x / $count}]] [dbu [expr {$y / $count}]]
     $inst setPlacementStatus PLACED
   }

@@ -33,7 +33,9 @@ estimate_parasitics -global_routing
 report_slacks "5_1_grt before repair"
 
 # slew, capacitance and fanout
-repair_design
+# Global routing's estimate read up to 6% less slew than extraction of the routed layout (run route-1), so
+# the repair aims 15% under the limits.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
