@@ -112,7 +112,7 @@ model:
 
 # The whole sign-off of the final layout: the command, then the project's own scripts. Every part runs, and
 # the target fails if any of them does.
-signoff: $(B)/6_final.odb final-timing
+signoff: $(B)/6_final.odb final-timing views
 	@status=0; \
 	signoff run signoff/rbc.toml || status=1; \
 	scripts/scan_shift.sh $(B)/6_final.odb || status=1; \

@@ -284,7 +284,9 @@ ring request and the ring node's response register must be masked too.
 Hand-off
 --------
 
-The Makefile builds every item below from a clean checkout.
+The Makefile builds every item below from a clean checkout: ``make views``
+writes the first six into ``build/flow/views``, each view in an OpenROAD
+session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -293,18 +295,25 @@ The Makefile builds every item below from a clean checkout.
    * - Item
      - Content
    * - GDS
-     - final layout of the block
+     - final layout of the block (``rbc.gds``)
    * - LEF
      - abstract with pin positions, obstructions on M1 to M7 and supply pins
-       on M9
+       on M9 (``rbc.lef``)
    * - Liberty
-     - timing model of the block's ports
+     - timing model of the block's ports in mission mode at SS, TT and FF
+       (``rbc_SS.lib``, ``rbc_TT.lib``, ``rbc_FF.lib``), from the extracted
+       layout and without the ports' driving cells, so that the integrator's
+       own drivers are counted once. The register files have a typical view
+       only, which stands at every corner, so the arcs through them are
+       estimates at SS and FF.
    * - netlist
-     - final Verilog netlist with the scan chains stitched
+     - final Verilog netlist with the scan chains stitched (``rbc.v``)
    * - SPEF
-     - extracted parasitics of the final layout
+     - extracted parasitics of the final layout (``rbc.spef``)
    * - SDC
-     - constraints for mission, shift and capture
+     - constraints for mission, shift and capture, each mode written out in
+       one file as the timer reads it (``rbc_func.sdc``, ``rbc_shift.sdc``,
+       ``rbc_capture.sdc``)
    * - pulse report
      - result of the controller simulation over every trigger phase
    * - west edge pin order

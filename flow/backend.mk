@@ -2,10 +2,11 @@
 BACKEND_THREADS := 8
 BACKEND := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 
-.PHONY: cts grt route final final-timing
+.PHONY: cts grt route eco final final-timing
 cts: $(B)/5_cts.odb
 grt: $(B)/5_1_grt.odb
 route: $(B)/5_route.odb
+eco: $(B)/5_2_eco.odb
 final: $(B)/6_final.odb
 
 $(B)/5_cts.stamp: $(B)/4_place.odb FORCE
@@ -33,8 +34,17 @@ $(B)/5_route.odb: $(B)/5_route.stamp
 	@mv $@.tmp $@
 	@grep -E "^(antennas|\[INFO DRT-0199\])" $(B)/5_route.log | tail -n 2
 
+# slew and capacitance repair against the extracted routed layout
+$(B)/5_2_eco.stamp: $(B)/5_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+
+$(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
+	$(call run,5_2_eco,$(BACKEND) flow/eco.tcl)
+	@mv $@.tmp $@
+	@grep -E "^(eco|timing|antennas|\[INFO DRT-0199\])" $(B)/5_2_eco.log
+
 # fill, DEF, netlist, GDS and SPEF
-$(B)/6_final.stamp: $(B)/5_route.odb FORCE
+$(B)/6_final.stamp: $(B)/5_2_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
 
 $(B)/6_final.odb: $(B)/6_final.stamp
@@ -48,3 +58,21 @@ final-timing: $(B)/6_final.odb
 	  MODE=$$mode $(BACKEND) flow/final.tcl > $(B)/6_timing_$$mode.log 2>&1 || { tail -n 20 $(B)/6_timing_$$mode.log; exit 1; }; \
 	  grep -E "^timing" $(B)/6_timing_$$mode.log; \
 	done
+
+# hand-off views: the LEF abstract, each mode's SDC, the timing view at each corner, and the final
+# netlist, SPEF and GDS beside them
+VIEW_DIR := $(B)/views
+.PHONY: views
+views: $(B)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	$(call run,views_lef,VIEW=lef $(BACKEND) flow/views.tcl)
+	@for mode in func shift capture; do \
+	  VIEW=sdc MODE=$$mode $(BACKEND) flow/views.tcl > $(B)/views_sdc_$$mode.log 2>&1 || { tail -n 20 $(B)/views_sdc_$$mode.log; exit 1; }; \
+	done
+	@for corner in SS TT FF; do \
+	  VIEW=liberty CORNER=$$corner $(BACKEND) flow/views.tcl > $(B)/views_liberty_$$corner.log 2>&1 || { tail -n 20 $(B)/views_liberty_$$corner.log; exit 1; }; \
+	done
+	@cp $(B)/6_final.v $(VIEW_DIR)/rbc.v
+	@cp $(B)/6_final.spef $(VIEW_DIR)/rbc.spef
+	@cp $(B)/6_final.gds $(VIEW_DIR)/rbc.gds
+	@ls $(VIEW_DIR)

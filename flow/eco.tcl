@@ -1,0 +1,117 @@
+source flow/settings.tcl
+source flow/rbc_lib.tcl
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set extraction_rules $platform/rcx_patterns.rules
+
+# Extraction runs in a session of its own, since it drops the router's patches from the wires that it
+# reads: a database routed further or written after it would break the spacing and area rules.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) odb spef
+  read_db $odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  exit
+}
+
+proc extract {odb spef} {
+  set ::env(ECO_EXTRACT) [list $odb $spef]
+  exec openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT)
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# ECO on the routed layout
+# Global routing's estimate reads less slew than extraction of the routed layout, and a few long nets end
+# over the limit after detailed routing. The routed layout is extracted, and repair_design mends slew and
+# capacitance against the extracted parasitics. Only the cells that it adds or resizes may move, and only
+# the nets whose pins changed or moved lose their wires. The detailed router keeps every other net's
+# wiring in its first passes and routes those nets from new guides. Without a miss the database passes
+# through unchanged.
+open_corners 5_route
+set ::clock_tree_built 1
+read_sdc constraints/rbc_flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
+
+# pins over a slew or capacitance limit at either corner
+proc electrical_misses {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "eco %s: %d slew and %d capacitance misses" $label $slew $cap]
+  return [expr {$slew + $cap}]
+}
+
+extract $build_dir/5_route.odb $build_dir/5_2_eco_before.spef
+report_slacks "5_2_eco before"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_eco_before.txt
+set misses [electrical_misses before]
+
+if {$misses > 0} {
+  # what each cell was before the repair
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set held {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 10 -verbose
+
+  # New and resized cells are free to move, every other cell stays where it is.
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # nets whose pins changed or moved
+  set nets {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts [format "eco: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+  global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+
+  set_thread_count $threads
+  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+  check_placement -verbose
+  global_connect
+
+}
+puts "antennas: [check_antennas -report_file $report_dir/5_2_eco_antennas.txt] nets"
+write_db $build_dir/5_2_eco.odb.tmp
+
+# the repaired layout, extracted again
+if {$misses > 0} {
+  extract $build_dir/5_2_eco.odb.tmp $build_dir/5_2_eco_after.spef
+  report_slacks "5_2_eco after"
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_eco_after.txt
+  electrical_misses after
+}

@@ -72,8 +72,9 @@ rumur (`make model`, Debian package `rumur`). The ASAP7 platform is read where i
 signoff run signoff/rbc.toml --only lock,design,bench   # the test command
 .ci/run                                                  # what CI runs: bench, coverage, mutants, flow to placement, early sign-off
 make place reports timing ir                             # the flow to placement, its reports and the IR drop run
-make cts grt route final final-timing                    # clock trees, routing, fill, GDS, SPEF and per-mode timing
-make signoff                                             # the whole sign-off and the project's own scripts on the final layout
+make cts grt route eco final final-timing                # clock trees, routing, the slew ECO, fill, GDS, SPEF and per-mode timing
+make views                                               # hand-off views: LEF, Liberty at SS, TT and FF, SDC per mode, netlist, SPEF, GDS
+make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts
 make ci-flow                                             # flow checks and the floorplan check on the globally placed design
 make model                                               # both protocol models (outside CI)
 scripts/scan_shift.sh                                    # scan shift simulation through every chain
@@ -84,7 +85,8 @@ scripts/negative_checks.sh                               # each of the flow's ow
 ```
 
 `make` keeps each stage's database in `build/flow` and redoes a stage when the content of its inputs changes.
-Runs are pinned to four threads (`NUM_THREADS`), at which they repeat exactly.
+The stages to placement are pinned to four threads (`NUM_THREADS`) and the back-end stages to eight
+(`BACKEND_THREADS`), at which they repeat exactly.
 
 ## Documents
 
