@@ -34,6 +34,83 @@ set controllers [detach_controllers]
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_enable \
   -dont_use_dummy_load -repair_clock_nets
+
+# clock gates
+# The tree builder gives a domain's clock gates a tree of their own, three levels deep for gates that stand
+# within a few microns of each other, and then delays the ungated branch and the other domains to match
+# with chains of delay buffers. The gates of each domain are fed from one buffer by the multiplexer
+# instead, the gates' old tree is removed, and so are the delay buffers.
+dict for {domain root} $domain_roots {
+  set root_net [[[[block] findInst $root] findITerm Y] getNet]
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [clock_domain $inst] eq $domain} { lappend gates $inst }
+  }
+  if {![llength $gates]} continue
+  set x 0.0
+  set y 0.0
+  foreach gate $gates {
+    lassign [centre $gate] gx gy
+    set x [expr {$x + $gx / [llength $gates]}]
+    set y [expr {$y + $gy / [llength $gates]}]
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_${domain}_gates]
+  set gate_net [odb::dbNet_create [block] ${domain}_gate_clock]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $gate_net
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  set old_nets {}
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+    $pin connect $gate_net
+  }
+  foreach net [lsort -unique $old_nets] {
+    if {[[block] findNet [$net getName]] ne "NULL"} { remove_undriven_logic $net }
+  }
+  puts "tree $domain: [llength $gates] clock gates on clkbuf_${domain}_gates"
+}
+
+# delay buffers
+set removed 0
+foreach inst [[block] getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+
+# A buffer whose only load is another buffer of the tree adds a stage for nothing: the tree builder leaves
+# one where it splits the registers from the clock gates.
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $input
+  puts "tree: [$inst getName] removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "tree: $removed delay and series buffers removed"
+
 attach_controllers $controllers BUFx4_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -23,9 +23,10 @@ proc extract {odb spef} {
 }
 
 # ECO on the routed layout
-# Global routing's estimate reads less slew than extraction of the routed layout, and a few long nets end
-# over the limit after detailed routing. The routed layout is extracted, and repair_design mends slew and
-# capacitance against the extracted parasitics. Only the cells that it adds or resizes may move, and only
+# Global routing's estimate differs from extraction of the routed layout, and a few long nets can end over
+# the slew limit, or a short path under its hold time, after detailed routing. The routed layout is
+# extracted, and repair_design and repair_timing mend slew, capacitance, setup and hold against the
+# extracted parasitics. Only the cells that it adds or resizes may move, and only
 # the nets whose pins changed or moved lose their wires. The detailed router keeps every other net's
 # wiring in its first passes and routes those nets from new guides. Without a miss the database passes
 # through unchanged.
@@ -37,18 +38,21 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 
-# pins over a slew or capacitance limit at either corner
-proc electrical_misses {label} {
+# pins over a slew or capacitance limit, and setup or hold misses, at either corner
+proc count_misses {label} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  puts [format "eco %s: %d slew and %d capacitance misses" $label $slew $cap]
-  return [expr {$slew + $cap}]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco %s: %d slew and %d capacitance misses, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label $slew $cap $setup $hold]
+  return [expr {$slew + $cap + ($setup < 0.0) + ($hold < 0.0)}]
 }
 
 extract $build_dir/5_route.odb $build_dir/5_2_eco_before.spef
 report_slacks "5_2_eco before"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_eco_before.txt
-set misses [electrical_misses before]
+set misses [count_misses before]
 
 if {$misses > 0} {
   # what each cell was before the repair
@@ -66,6 +70,8 @@ if {$misses > 0} {
 
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 3 -verbose
 
   # New and resized cells are free to move, every other cell stays where it is.
   set changed {}
@@ -113,5 +119,5 @@ if {$misses > 0} {
   extract $build_dir/5_2_eco.odb.tmp $build_dir/5_2_eco_after.spef
   report_slacks "5_2_eco after"
   report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_eco_after.txt
-  electrical_misses after
+  count_misses after
 }
