@@ -116,3 +116,36 @@ name the run that made them.
      - ``signoff run signoff/rbc.toml --record``, whole, on route-1
      - OPEN: 26 checks pass; slew and clock slew stay open (record:
        signoff-1)
+   * - eco-try-1
+     - 2d4b5dc before commit
+     - the ECO stage's first form on route-1's database, extracting in the
+       repair session itself
+     - stopped: 14 slew misses under the flow's constraints, 31 buffers in
+       20 nets, then 776,514 violations in the router's first pass at 25 GB
+       (record: eco-1)
+   * - eco-try-2
+     - 43bdac4
+     - the ECO stage with extraction in a session of its own, on route-1's
+       database, beside release-1's detailed routing
+     - stopped for memory (43 of 47 GB in use) with the router's first pass
+       at 20% and 0 violations (record: eco-1)
+   * - views-1
+     - 43bdac4
+     - ``flow/views.tcl`` on route-1's database: LEF, func SDC, Liberty at
+       SS
+     - written; the Liberty session took 1 min 16 s
+   * - ci-2
+     - 43bdac4
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     - pass in 13 min 53 s
+   * - release-1
+     - 07d4173, 43bdac4
+     - ``make route`` from a clean checkout, then ``make signoff``
+     - FAIL: 25 checks pass; hold misses by under 1 ps at FF in every mode;
+       slew and clock slew mended (record: release-1)
+   * - cts-exp1 to cts-exp4
+     - 07d4173 with changes to ``flow/cts.tcl``
+     - the clock-tree stage alone from release-1's placed database
+     - core shift insertion from 344.2 ps to 308.8 ps nominal by feeding
+       the clock gates from one buffer and removing delay and series
+       buffers (record: cts-gates)
