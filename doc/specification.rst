@@ -934,6 +934,16 @@ the clock buffers, and routing clock nets on M5 and above.
 The insertion delay and skew are measured in the clock tree run in every
 mode.
 
+The clock gates of a domain stand close together, and all of them hang on
+one buffer beside the controller's multiplexer, so that a gated register
+sees the same number of stages as an ungated one. The tree builder's delay
+buffers, which it adds to match the gated branches and to match the three
+domains from ``scan_clk``, are taken out. The domains' shift arrivals then
+differ by up to 130 ps (the ring tree is the shortest), and the shift mode's
+port budgets, which follow the mean ``scan_clk`` arrival over all registers,
+need hold buffers at the ports of the earlier domains. The second ECO step
+adds them under the shift mode's constraints.
+
 IR drop
 ~~~~~~~
 

@@ -6,7 +6,7 @@ BACKEND := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 cts: $(B)/5_cts.odb
 grt: $(B)/5_1_grt.odb
 route: $(B)/5_route.odb
-eco: $(B)/5_2_eco.odb
+eco: $(B)/5_3_eco.odb
 final: $(B)/6_final.odb
 
 $(B)/5_cts.stamp: $(B)/4_place.odb FORCE
@@ -43,8 +43,17 @@ $(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
 	@mv $@.tmp $@
 	@grep -E "^(eco|timing|antennas|\[INFO DRT-0199\])" $(B)/5_2_eco.log
 
+# hold under the shift mode's port budgets, and slew that the first step left
+$(B)/5_3_eco.stamp: $(B)/5_2_eco.odb FORCE
+	$(call stamp,$< flow/eco_shift.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+
+$(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
+	$(call run,5_3_eco,$(BACKEND) flow/eco_shift.tcl)
+	@mv $@.tmp $@
+	@grep -E "^(eco|timing|antennas|\[INFO DRT-0199\])" $(B)/5_3_eco.log
+
 # fill, DEF, netlist, GDS and SPEF
-$(B)/6_final.stamp: $(B)/5_2_eco.odb FORCE
+$(B)/6_final.stamp: $(B)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
 
 $(B)/6_final.odb: $(B)/6_final.stamp

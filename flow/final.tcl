@@ -23,7 +23,7 @@ if {[info exists ::env(MODE)]} {
   exit
 }
 
-open_corners 5_2_eco
+open_corners 5_3_eco
 set ::clock_tree_built 1
 read_sdc constraints/rbc_flow.sdc
 set_propagated_clock [all_clocks]
