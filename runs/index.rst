@@ -149,3 +149,25 @@ name the run that made them.
      - core shift insertion from 344.2 ps to 308.8 ps nominal by feeding
        the clock gates from one buffer and removing delay and series
        buffers (record: cts-gates)
+   * - release-2
+     - e486354
+     - ``make signoff`` from a clean checkout (2 h 17 min)
+     - FAIL: 25 checks pass; insertion within 350 ps with the late derate
+       in every fast domain and mode; hold misses at the ring's output ports
+       in shift (-13.8 ps at FF), 5 pins over the slew limit on one net
+       (324.6 ps) (record: release-2)
+   * - ci-3
+     - f174c9a
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     - pass in 15 min 46 s
+   * - release-3
+     - f174c9a
+     - ``make signoff`` in a clone holding release-2's build folder: the
+       second ECO step onward (67 min)
+     - SIGNOFF PASS, 28 checks; the project's own scripts pass; make
+       signoff: PASS (record: release-3)
+   * - lock-3
+     - f174c9a
+     - ``signoff run signoff/rbc.toml --only lock`` in the project's own
+       checkout
+     - pass

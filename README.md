@@ -4,15 +4,15 @@ Roskilde-RBC (`rbc`) is the split-completion reassembly checker for one x8 link 
 It collects the partial completions of up to 64 outstanding reads in eight register-file banks, checks each
 completed read against data regenerated from its address and seed, logs failures, and returns every tag to
 the request generator with a verdict. It is an ASAP7 block with four clocks (`clk_link` at 1.0 GHz, `clk_core`
-at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,000
+at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,500
 placed cells, closed in three modes (func, shift, capture).
 
-![routed design, run route-1](runs/route-1.png)
+![routed design, run release-3](runs/release-3.png)
 
-The design is routed and streamed to GDS (run route-1), and whole sign-off runs have been made of it in all
-three modes at SS, TT and FF (runs signoff-1 and signoff-2). The last ends SIGNOFF OPEN with 26 checks passed.
-It is **not signed off**: slew at seven pins, clock slew at the controllers' own flops and the open items below
-remain.
+`make signoff` passes at f174c9a (run release-3): the whole sign-off command ends **SIGNOFF PASS** with 28
+checks passed in all three modes at SS, TT and FF, and the project's own scripts pass. Its stages up to the
+first ECO step were those of release-2, a `make signoff` from a clean checkout of e486354 (2 h 17 min),
+whose inputs f174c9a leaves unchanged, so make kept them. What stays open is listed under Open items.
 
 ## Targets and measured results
 
@@ -21,29 +21,32 @@ names its run (records in runs/) and the commit whose files it read.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | met in every mode at every corner; worst +17.7 ps (func and capture at SS) | signoff-1, c1462c4 |
-| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +314.5 ps | signoff-1, c1462c4 |
-| hold | at SS and FF, 8 ps uncertainty | met; worst +0.1 ps (shift at FF), +0.8 ps (func and capture at FF) | signoff-1, c1462c4 |
-| insertion delay | under 350 ps through the controller, each fast domain and mode | link 224 ps, core 298 ps (func, capture); link 320 ps, core 329 ps (shift), nominal; core shift 354 ps with the late derate | route-1, 5090676 |
-| clock skew | under 80 ps, each fast domain and mode | link 26.7 ps, core 30.6 ps (func, capture); 26.7 ps and 29.3 ps (shift) | route-1, 5090676 |
-| SLVT share | at most 35% of cells | 2.1% (1,092 of 51,330) | route-1, 5090676 |
-| outline | 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement, 60.9% routed | place-depth5-4, b2e6527; signoff-1 |
-| cells | about 48,000 placed | 51,330 routed (45,160 at placement), LOG_DEPTH 5 | signoff-1, c1462c4 |
-| routing layers | signals on M1 to M7, M8 and M9 the chip grid | signal wire on M2 to M7 only; supply pins on M9 | signoff-1, c1462c4 |
-| static IR drop | under 3% per rail | 1.77% (12.4 mV) at 97.1 mW, fed at the bump pads | signoff-1, c1462c4 |
-| slew | Liberty's and the SDC's limits | 7 pins over 320 ps, up to 341 ps: miss | signoff-1, c1462c4 |
-| clock slew | sharp clock edges | 110.9 ps at 14 controller flops at TT, against 60 ps: miss | signoff-1, c1462c4 |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts in the routed netlist | route-1, 5090676 |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | met in every mode at every corner; worst +16.1 ps (func and capture at SS) | release-3, f174c9a |
+| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +204.4 ps | release-3, f174c9a |
+| hold | at SS and FF, 8 ps uncertainty | met; worst +2.0 ps (every mode at FF), +2.9 ps at the ring's outputs in shift at FF | release-3, f174c9a |
+| insertion delay | under 350 ps through the controller, each fast domain and mode | link 224 ps, core 263 ps (func, capture); link 266 ps, core 296 ps (shift); with the late derate 243, 284, 286 and 318 ps | release-3, f174c9a |
+| clock skew | under 80 ps, each fast domain and mode | link 26.5 ps, core 49.9 ps (func, capture); 26.5 ps and 30.0 ps (shift) | release-3, f174c9a |
+| SLVT share | at most 35% of cells | 2.1% (1,077 of 51,555) | release-3, f174c9a |
+| outline | 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement, 61.0% routed | place-depth5-4, b2e6527; release-3 |
+| cells | about 48,000 placed | 51,555 routed (44,813 synthesized), LOG_DEPTH 5 | release-3, f174c9a |
+| routing layers | signals on M1 to M7, M8 and M9 the chip grid | signal wire on M2 to M7 only; supply pins on M9 | release-3, f174c9a |
+| static IR drop | under 3% per rail | 1.77% (12.4 mV) at 96.9 mW, fed at the bump pads | release-3, f174c9a |
+| slew | Liberty's limits | worst 312.0 ps against 320 ps (FF) | release-3, f174c9a |
+| clock slew | 60 ps at TT | worst 28.2 ps | release-3, f174c9a |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts in the final netlist | release-3, f174c9a |
 | beat rate | one beat per link cycle | 100% | bench-3, 836156b |
 | verdict latency | within 20 core cycles | 16.06 | bench-3, 836156b |
-| controller pulses | two full-width pulses at every trigger phase, no runt | 100 phases at 1000 ps and 95 at 941 ps pass (`scripts/occ_pulse.sh`) | own-1, 2c9a6af |
-| coverage | 90% of lines and branches | 99.4% lines, 98.1% branches | signoff-1, c1462c4 |
-| mutants | killed by the bench | 83.3% all, 90.0% control, 4 survivors listed in the bench record | signoff-1, c1462c4 |
+| controller pulses | two full-width pulses at every trigger phase, no runt | 100 phases at 1000 ps and 95 at 941 ps pass (`scripts/occ_pulse.sh`) | own-1, 2c9a6af; again in release-3 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | release-3, f174c9a |
+| mutants | killed by the bench | 93.3% all (83.3% by the bench alone), 90.0% control, 4 survivors listed in the bench record | release-3, f174c9a |
 
 DRC, LVS, equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings,
-structure, routing, parasitics, corners, power, IR drop, constraints and exceptions pass in signoff-2 (commit
-e3f3f9d). The block is one flat level, so flat timing
-across a hierarchy does not apply to it.
+structure, routing, parasitics, corners, power, IR drop, constraints and exceptions pass in release-3. The
+limits were compared with the locked copy in a separate run of the lock check, which passes. The block is
+one flat level, so flat timing across a hierarchy does not apply to it. Insertion is judged nominal, midway
+between the early and the late arrival, by `scripts/clock_tree_check.sh`; the late figures above are under
+the limit too. The hand-off views are built by `make views` (see the integration notes); the register files
+have a typical view only, so the block's timing views at SS and FF are estimates through them.
 
 ## RTL freeze
 
@@ -54,9 +57,10 @@ Later RTL changes need a reason from a report, a review or a failing test. The o
 ## Open items
 
 What is not met stands in `signoff/pending`, each row with its figure and reason; the testbench's items are
-kept there too, since sign-off reads a single list. The next work is a slew repair ECO on the routed database,
-a stronger clock for the controllers' own flops, and `make signoff` from a clean checkout, which has not been
-run: the stages of route-1 were run one by one, as its record says.
+kept there too, since sign-off reads a single list. Two rows remain, both for the project's own items: no
+pattern generation is run to apply the capture masks of the integration notes, and four mutants survive the
+bench. The shift-mode hold at the ports rests on the second ECO step's hold buffers, since the clock trees no
+longer match the three domains' shift arrivals (run release-2).
 
 ## Tools
 
@@ -72,7 +76,7 @@ rumur (`make model`, Debian package `rumur`). The ASAP7 platform is read where i
 signoff run signoff/rbc.toml --only lock,design,bench   # the test command
 .ci/run                                                  # what CI runs: bench, coverage, mutants, flow to placement, early sign-off
 make place reports timing ir                             # the flow to placement, its reports and the IR drop run
-make cts grt route eco final final-timing                # clock trees, routing, the slew ECO, fill, GDS, SPEF and per-mode timing
+make cts grt route eco final final-timing                # clock trees, routing, the two ECO steps, fill, GDS, SPEF and per-mode timing
 make views                                               # hand-off views: LEF, Liberty at SS, TT and FF, SDC per mode, netlist, SPEF, GDS
 make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts
 make ci-flow                                             # flow checks and the floorplan check on the globally placed design
