@@ -41,7 +41,9 @@ names its run (records in runs/) and the commit whose files it read.
 | mutants | killed by the bench | 93.3% all (83.3% by the bench alone), 90.0% control, 4 survivors listed in the bench record | release-3, f174c9a |
 
 DRC, LVS, equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings,
-structure, routing, parasitics, corners, power, IR drop, constraints and exceptions pass in release-3. The
+structure, routing, parasitics, corners, power, IR drop, constraints and exceptions pass in release-3. DRC ran
+the deck on 44 of the die's 216 windows, as sign-off samples them, and the register files are black boxes
+in DRC and LVS, taken as their LEF pins. The
 limits were compared with the locked copy in a separate run of the lock check, which passes. The block is
 one flat level, so flat timing across a hierarchy does not apply to it. Insertion is judged nominal, midway
 between the early and the late arrival, by `scripts/clock_tree_check.sh`; the late figures above are under
