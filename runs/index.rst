@@ -171,3 +171,7 @@ name the run that made them.
      - ``signoff run signoff/rbc.toml --only lock`` in the project's own
        checkout
      - pass
+   * - ci-4
+     - c9719a3
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     - pass in 10 min 42 s
