@@ -78,7 +78,8 @@ $(B)/4_place.odb: $(B)/4_place.stamp
 # utilization, flavors, region fill, slack, congestion and a picture of a placed stage
 reports: $(B)/4_place.odb
 	$(call run,4_place_reports,STAGE=4_place $(OPENROAD) flow/reports.tcl)
-	@$(PYTHON_EXE) flow/layout_image.py $(B)/reports/4_place_cells.txt $(B)/reports/4_place.png
+	$(call run,4_place_picture,STAGE=4_place $(OPENROAD) flow/picture.tcl)
+	@$(PYTHON_EXE) flow/layout_image.py $(B)/reports/4_place_picture.txt $(B)/reports/4_place.png
 	@cat $(B)/reports/4_place_summary.txt
 	@grep -E "^(Layer +Resource|M[2-7] +[0-9]|Total +[0-9])" $(B)/4_place_reports.log | tail -n 8
 
@@ -112,7 +113,7 @@ model:
 
 # The whole sign-off of the final layout: the command, then the project's own scripts. Every part runs, and
 # the target fails if any of them does.
-signoff: $(B)/6_final.odb final-timing views
+signoff: $(B)/6_final.odb final-timing views pictures
 	@status=0; \
 	signoff run signoff/rbc.toml || status=1; \
 	scripts/scan_shift.sh $(B)/6_final.odb || status=1; \

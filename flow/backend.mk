@@ -85,3 +85,11 @@ views: $(B)/6_final.odb
 	@cp $(B)/6_final.spef $(VIEW_DIR)/rbc.spef
 	@cp $(B)/6_final.gds $(VIEW_DIR)/rbc.gds
 	@ls $(VIEW_DIR)
+
+# the final layout by unit, and the congestion at global route
+.PHONY: pictures
+pictures: $(B)/6_final.odb $(B)/5_1_grt.odb
+	$(call run,6_final_picture,$(OPENROAD) flow/picture.tcl)
+	@$(PYTHON_EXE) flow/layout_image.py $(B)/reports/6_final_picture.txt $(B)/reports/6_final.png
+	$(call run,5_1_grt_congestion,$(OPENROAD) flow/congestion.tcl)
+	@$(PYTHON_EXE) flow/layout_image.py $(B)/reports/5_1_grt_congestion_map.txt $(B)/reports/5_1_grt_congestion.png

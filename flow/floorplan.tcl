@@ -110,20 +110,28 @@ proc bus {name first last} {
 }
 proc span {low high} { return [format "%.3f-%.3f" $low $high] }
 
-# west: completion data beside its bank row, header and link clock at the middle of the column
-set header_pins [concat clk_link rst_link_n cpl_valid cpl_credit [bus cpl_header 0 39]]
-set middle [expr {$core_top - 2 * $bank_height}]
-set header_half 6.0
-for {set row 0} {$row < 4} {incr row} {
-  set high [expr {$core_top - $row * $bank_height}]
-  set low [expr {$high - $bank_height}]
-  if {$row == 1} { set low [expr {$low + $header_half}] }
-  if {$row == 2} { set high [expr {$high - $header_half}] }
-  # half a micron inside the row, so that no pin lands on the line between two rows
-  set_io_pin_constraint -pin_names [bus cpl_data [expr {64 * $row}] [expr {64 * $row + 63}]] \
-    -region left:[span [expr {$low + 0.5}] [expr {$high - 0.5}]]
+# west: fixed order, each group in its region and bits rising from north to south
+# The link layer abuts this edge, so the order is part of the interface and is not left to place_pins.
+set west_pitch 0.48
+proc west_pin {name y} {
+  set track [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $name -layer $::pin_layer_horizontal -location [list 0.042 $track] -pin_size {0.084 0.024}
 }
-set_io_pin_constraint -pin_names $header_pins -region left:[span [expr {$middle - $header_half}] [expr {$middle + $header_half}]]
+proc west_group {names top pitch} {
+  set y $top
+  foreach name $names {
+    west_pin $name $y
+    set y [expr {$y - $pitch}]
+  }
+}
+for {set row 0} {$row < 4} {incr row} {
+  set centre [expr {$core_top - ($row + 0.5) * $bank_height}]
+  set top [expr {$centre + 31.5 * $west_pitch}]
+  west_group [bus cpl_data [expr {64 * $row}] [expr {64 * $row + 63}]] $top $west_pitch
+}
+west_pin clk_link [expr {$core_top - 2 * $bank_height}]
+set header_pins [concat cpl_valid [bus cpl_header 0 39] cpl_credit rst_link_n]
+west_group $header_pins [expr {$column_bottom - 1.0}] $west_pitch
 
 # east: request port under the context macro, return port above it
 set request_pins [concat clk_core rst_core_n req_valid req_ready [bus req_data 0 63]]

@@ -172,39 +172,6 @@ proc region_fill {box} {
   return [list $used $free]
 }
 
-# instance list for the layout picture
-proc write_layout_listing {file} {
-  set out [open $file w]
-  set die [[block] getDieArea]
-  puts $out [format "die %.3f %.3f %.3f %.3f die" [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-      set kind macro
-      set name [lindex [split [$inst getName] .] 0]
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
-      set kind tap
-    } elseif {[string match *_SL $name]} {
-      set kind slvt
-    } elseif {[string match *_R $name]} {
-      set kind rvt
-    } else {
-      set kind lvt
-    }
-    set box [$inst getBBox]
-    puts $out [format "%s %.3f %.3f %.3f %.3f %s" $kind [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $name]
-  }
-  foreach bterm [[block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      puts $out [format "pin %.3f %.3f %.3f %.3f %s" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$bterm getName]]
-    }
-  }
-  close $out
-}
-
 # Removes a net that no longer has a load, and each cell that drove it if that cell now drives nothing, then
 # the same for the nets that fed the removed cells.
 proc remove_undriven_logic {net} {

@@ -52,5 +52,3 @@ report_cell_usage -file $report_dir/${report_stage}_cell_usage.txt
 global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $report_dir/${report_stage}_congestion.rpt
 close $summary
 
-# instance list for the picture
-write_layout_listing $report_dir/${report_stage}_cells.txt

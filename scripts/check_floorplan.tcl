@@ -96,6 +96,44 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
+# west edge order, north to south
+proc bus {name first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$name\[$bit\]" }
+  return $names
+}
+set expected_order [concat [bus cpl_data 0 127] clk_link [bus cpl_data 128 255] \
+  cpl_valid [bus cpl_header 0 39] cpl_credit rst_link_n]
+set west {}
+foreach bterm [[block] getBTerms] {
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} continue
+  set box [lindex [$pin getBoxes] 0]
+  if {[$box xMin] > [$die xMin]} continue
+  lappend west [list [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName]]
+}
+set west_order [lmap entry [lsort -integer -decreasing -index 0 $west] { lindex $entry 1 }]
+if {$west_order ne $expected_order} {
+  set index 0
+  foreach have $west_order want $expected_order {
+    if {$have ne $want} break
+    incr index
+  }
+  fail "west edge order differs at position $index: $have where $want belongs"
+} else {
+  puts "west edge: [llength $west_order] pins in order"
+}
+set column_foot [[[[block] findInst u_bank_even3.u_macro] getBBox] yMin]
+set middle [[[[block] findInst u_bank_even1.u_macro] getBBox] yMin]
+set cov [[[block] findInst u_cov.u_macro] getBBox]
+foreach entry $west {
+  lassign $entry y name
+  if {$name eq "clk_link" && abs($y - $middle) > [dbu 1.0]} { fail "clk_link is not at the middle of the bank columns" }
+  if {[regexp {^(cpl_valid|cpl_header|cpl_credit|rst_link_n)} $name] && ($y > $column_foot || $y < [$cov yMin])} {
+    fail "pin $name is not beside u_cov, south of the bank columns"
+  }
+}
+
 # routing layers and supply pins
 if {[lindex [split $signal_layers -] end] ne "M7"} { fail "signals are routed up to [lindex [split $signal_layers -] end], not M7" }
 foreach net {VDD VSS} {

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Insertion delay and skew of each fast domain in each mode, from the final layout's tree reports
-# (reports/6_final_MODE.tree.txt, written by make final-timing). Judged nominal, midway between the early
-# and late arrival at SS; the late figure with the 5% derate is printed beside it.
+# (reports/6_final_MODE.tree.txt, written by make final-timing). Judged at the late arrival with the 5%
+# derate at SS, because the limits are ceilings; the nominal figure, midway between early and late, is printed
+# beside it.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 reports=${1:-$root/build/flow/reports}
@@ -18,18 +19,18 @@ for mode in func shift capture; do
     [ -n "$line" ] || { echo "clock_tree: FAIL ($mode: no line for $domain $clock)"; status=1; continue; }
     read -r late nominal skew_late skew <<< "$(echo "$line" | sed -E \
       's/.*insertion ([0-9.]+) ps late, ([0-9.]+) ps nominal, skew ([0-9.]+) ps late, ([0-9.]+) ps nominal.*/\1 \2 \3 \4/')"
-    if ! [[ $nominal =~ ^[0-9.]+$ && $skew =~ ^[0-9.]+$ ]]; then
+    if ! [[ $late =~ ^[0-9.]+$ && $nominal =~ ^[0-9.]+$ && $skew_late =~ ^[0-9.]+$ && $skew =~ ^[0-9.]+$ ]]; then
       echo "clock_tree: FAIL ($mode: unreadable line: $line)"
       status=1
       continue
     fi
     verdict=ok
-    if awk -v a="$nominal" -v b="$limit_insertion" -v c="$skew" -v d="$limit_skew" 'BEGIN { exit !(a >= b || c >= d) }'; then
+    if awk -v a="$late" -v b="$limit_insertion" -v c="$skew_late" -v d="$limit_skew" 'BEGIN { exit !(a >= b || c >= d) }'; then
       verdict=FAIL
       status=1
     fi
-    printf "%-8s %-5s %-9s insertion %6.1f ps (%6.1f late)  skew %5.1f ps (%5.1f late)  %s\n" \
-      $mode $domain $clock "$nominal" "$late" "$skew" "$skew_late" $verdict
+    printf "%-8s %-5s %-9s insertion %6.1f ps late (%6.1f nominal)  skew %5.1f ps late (%5.1f nominal)  %s\n" \
+      $mode $domain $clock "$late" "$nominal" "$skew_late" "$skew" $verdict
   done
 done
 

@@ -95,3 +95,7 @@ min = 100.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 20104.0

@@ -23,6 +23,19 @@ switch $::env(DAMAGE) {
     set die [[block] getDieArea]
     odb::dbBox_create $pin $layer [expr {[$die xMin]}] 20000 [expr {[$die xMin] + 300}] 20024
   }
+  pin_swap {
+    set first [lindex [[[block] findBTerm "cpl_header\[3\]"] getBPins] 0]
+    set second [lindex [[[block] findBTerm "cpl_header\[4\]"] getBPins] 0]
+    set first_box [lindex [$first getBoxes] 0]
+    set second_box [lindex [$second getBoxes] 0]
+    set layer [$first_box getTechLayer]
+    set first_rect [list [$first_box xMin] [$first_box yMin] [$first_box xMax] [$first_box yMax]]
+    set second_rect [list [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]]
+    odb::dbBox_destroy $first_box
+    odb::dbBox_destroy $second_box
+    odb::dbBox_create $first $layer {*}$second_rect
+    odb::dbBox_create $second $layer {*}$first_rect
+  }
   chain_cross {
     # the last link register of chain 0 takes its scan input from the first core chain's input
     set net [[[block] findBTerm "scan_in\[0\]"] getNet]
