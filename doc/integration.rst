@@ -141,36 +141,50 @@ West edge pin order
 
 The 300 pins of the west edge face the link layer. They are grouped so that
 the data of each bank row enters beside the macros that store it, and the
-groups run from north to south in the order below. Within each group the
-bit index rises from north to south. The exact positions are in the LEF of
-the hand-off.
+groups run from north to south in the order below. Every pin is on M4, and
+the pins of a group stand 0.48 um apart (ten M4 tracks), north to south in
+the order given in the table, so the bit index rises from north to south.
+The pin centres lie on the M4 track grid, and the offsets below are the
+centres measured from the south-west corner of the die. The hand-off's pin
+order view lists every pin with its layer and offset, and the LEF agrees
+with it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 8 40 30 22
 
    * - Group
-     - Pins
+     - Pins, north to south
      - Beside
+     - Offsets (um)
    * - 1
-     - ``cpl_data[63:0]`` (DWs 0 and 1)
-     - ``u_bank_even0`` and ``u_bank_odd0``, at the north edge
+     - ``cpl_data[0]`` to ``cpl_data[63]`` (DWs 0 and 1)
+     - ``u_bank_even0`` and ``u_bank_odd0``, centred on the row
+     - 177.036 to 146.844
    * - 2
-     - ``cpl_data[127:64]`` (DWs 2 and 3)
-     - ``u_bank_even1`` and ``u_bank_odd1``
+     - ``cpl_data[64]`` to ``cpl_data[127]`` (DWs 2 and 3)
+     - ``u_bank_even1`` and ``u_bank_odd1``, centred on the row
+     - 143.436 to 113.244
    * - 3
-     - ``clk_link``
-     - the middle of the bank columns
+     - ``clk_link`` alone
+     - the boundary between bank rows 1 and 2
+     - 111.516
    * - 4
-     - ``cpl_data[191:128]`` (DWs 4 and 5)
-     - ``u_bank_even2`` and ``u_bank_odd2``
+     - ``cpl_data[128]`` to ``cpl_data[191]`` (DWs 4 and 5)
+     - ``u_bank_even2`` and ``u_bank_odd2``, centred on the row
+     - 109.836 to 79.596
    * - 5
-     - ``cpl_data[255:192]`` (DWs 6 and 7)
-     - ``u_bank_even3`` and ``u_bank_odd3``
+     - ``cpl_data[192]`` to ``cpl_data[255]`` (DWs 6 and 7)
+     - ``u_bank_even3`` and ``u_bank_odd3``, centred on the row
+     - 76.236 to 45.996
    * - 6
-     - ``cpl_valid``, ``cpl_header[39:0]``, ``cpl_credit``,
-       ``rst_link_n``
-     - ``u_cov`` and the merge logic, south of the bank columns
+     - ``cpl_valid``, ``cpl_header[0]`` to ``cpl_header[39]``,
+       ``cpl_credit``, ``rst_link_n``
+     - ``u_cov``, starting 1 um south of the bank columns
+     - 43.356 to 23.196
+
+The order is fixed in the floorplan script and held by the floorplan check,
+which compares the whole edge with the list above.
 
 Power
 -----

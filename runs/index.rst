@@ -5,173 +5,400 @@ Each run that decided something is listed here, failed ones too. The commit
 is the one whose files the run read. Figures in the README and the documents
 name the run that made them.
 
+Timing is the worst over the three modes, with setup at SS. At placement it
+is taken at SS with ideal clocks, hold included, and at the clock-tree stage
+from that stage's own report at SS. After routing it comes from the extracted
+layout with hold at SS and FF, and a run that reached sign-off gives sign-off's
+worst slack, port hold included. TNS is 0 wherever WNS is positive. Overflow
+is the total from global routing, or from the estimate that ``make reports``
+runs on the placed design. The DRC count is what detailed routing left, and in
+every run that reached sign-off the deck found nothing beyond the rules that
+stock blocks break. Utilization counts cells, taps and macros over the core. A
+run name in parentheses marks a figure from the run whose database this one
+started from. An empty cell is a stage the run did not reach, and "not
+recorded" marks a stage that the run reached without its record giving the
+figure.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 40 32
+   :widths: 11 10 12 6 6 6 7 7 7 28
 
    * - Run
      - Commit
-     - What was run
-     - Outcome
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Global-route overflow
+     - DRC count
+     - Utilization (%)
+     - Note
    * - model-1
      - 81e936c, 2c9a6af
-     - ``make model``: both Murphi models
-     - pass, 501,034 and 1,001,574 states, 1 min 47 s at 2c9a6af (record:
-       model-1)
+     - protocol models
+     -
+     -
+     -
+     -
+     -
+     -
+     - Both models pass, 501,034 and 1,001,574 states, in 1 min 47 s at
+       2c9a6af (record: model-1)
    * - place-depth4
-     - 8dfc337
-     - synthesis to placement at LOG_DEPTH 4, with the flow as it stood
-       before it was committed
-     - 42,536 cells synthesized, 42,764 placed, setup +10 ps after repair;
-       static IR drop 5.73% (record: log-depth)
+     - 8dfc337, flow not yet committed
+     - placement
+     - +10
+     - 0
+     - not recorded
+     - not recorded
+     -
+     - not recorded
+     - LOG_DEPTH 4 meets setup, and its 5.73% static IR drop led to the
+       grid change (record: log-depth)
    * - synth-depth5
-     - 8dfc337, LOG_DEPTH 5
-     - synthesis alone at LOG_DEPTH 5
-     - 44,684 cells, 13,443 registers; depth 5 chosen (record: log-depth)
+     - 8dfc337 at LOG_DEPTH 5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - Depth 5 gives 44,684 cells and 13,443 registers and is chosen
+       (record: log-depth)
    * - scan-tie
      - 7a9a8f1
-     - scan shift simulation on the place-depth4 database
-     - fail: every ``scan_out`` still driven by its tie-low buffer (record:
-       scan-tie)
+     - scan shift simulation on place-depth4's database
+     -
+     -
+     -
+     -
+     -
+     -
+     - Every ``scan_out`` stays driven by its tie-low buffer, so stitching
+       has to remove the tie drivers (record: scan-tie)
    * - bench-1
      - ffff9a5
-     - ``signoff run --only lock,design,bench,coverage,mutants``
-     - pass, 5 survivors (record: bench)
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - The bench passes with 5 surviving mutants (record: bench)
    * - place-depth5-1
      - fc27296 without its last three changes
-     - ``make place reports timing ir``, then ``make ci-flow``
-     - placed and timed; floorplan check fails on one pin; IR drop 9.74%
-       (record: place-depth5-1)
+     - placement
+     - +10.7
+     - 0.0
+     - +7.2
+     - 0
+     -
+     - 56.9
+     - A pin on a bank row boundary and 9.74% IR drop lead to narrower pin
+       regions and a denser grid (record: place-depth5-1)
    * - ir-split
      - as place-depth5-1
-     - the IR drop run twice on the place-depth5-1 database, with M8 and M9,
-       or M5 to M7, at a quarter of their resistance
-     - each half of the drop away from the clock roots comes from each group
-       of layers (record: place-depth5-1)
+     - IR drop on place-depth5-1's database
+     -
+     -
+     -
+     -
+     -
+     -
+     - M8 and M9, and M5 to M7, each carry about half of the drop (record:
+       place-depth5-1)
    * - bench-2
      - 2c9a6af
-     - ``signoff run --only lock,design,bench,coverage,mutants``
-     - pass, lines 99.4%, branches 98.1%, mutants 80.0% and 90.0%, the same
-       5 survivors (record: bench)
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - The counterexample cases pass with lines 99.4%, branches 98.1% and
+       the same 5 survivors (record: bench)
    * - place-depth5-2
      - 2c9a6af
-     - ``make place reports timing ir``, ``make ci-flow``, scan shift
-       simulation
-     - 44,873 placed cells, setup +11.3 ps, hold +7.4 ps, no overflow, chains
-       within 2.9%, floorplan check passes, IR drop 8.65% at a clock root and
-       2.12% elsewhere (record: place-depth5-2)
+     - placement
+     - +11.3
+     - 0.0
+     - +7.4
+     - 0
+     -
+     - 57.0
+     - Floorplan check and scan shift pass, and 8.65% IR drop at a clock root
+       waits for the clock trees (record: place-depth5-2)
    * - bench-3
      - 836156b
-     - ``signoff run --only lock,design,bench,size,coverage,mutants
-       --record``
-     - pass, mutants 83.3% and 90.0%, 4 survivors; wrote runs/signoff.csv
-       (record: bench)
+     - RTL bench, coverage, mutants and size
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutant 30 is killed, 4 survive, and the figures were written to
+       runs/signoff.csv (record: bench)
    * - own-1
      - 2c9a6af
-     - controller simulation, four-state simulation
-     - both pass, 195 trigger phases (record: own-1)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - Controller simulation over 195 trigger phases and four-state
+       simulation pass (record: own-1)
    * - ci-1
      - 5cc6d6e
-     - ``.ci/run`` on a fresh clone with an empty HOME
-     - pass in 11 min 35 s (record: checks-1)
+     - placement, early sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 11 min 35 s
+       (record: checks-1)
    * - place-depth5-3
      - f6023bf
-     - ``make place reports timing ir`` with a tie cell for each load
-     - 45,029 placed cells, no slew violation left, timing unchanged
-       (record: place-depth5-3)
+     - placement
+     - +11.3
+     - 0.0
+     - +7.4
+     - 0
+     -
+     - not recorded
+     - A tie cell beside each load clears the 2.6 ns test-enable slew that a
+       clock-tree trial showed (record: place-depth5-3)
    * - negative-1
      - 24351e0
-     - ``scripts/negative_checks.sh`` on the place-depth5-3 database
-     - all eight faults caught (record: checks-1)
+     - flow checks on place-depth5-3's database
+     -
+     -
+     -
+     -
+     -
+     -
+     - All eight injected faults are caught (record: checks-1)
    * - crossings-1
      - b2e6527
-     - sign-off's structure and crossings checks on the placed netlist
-     - a real fault in the ring answer's error flag, fixed; both pass on
-       place-depth5-4 (record: crossings-1)
+     - structure and crossings on placed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - A real fault in the ring answer's error flag is found and fixed
+       (record: crossings-1)
    * - bench-4
      - b2e6527
-     - ``signoff run --only lock,design,bench,coverage,mutants``
-     - pass, figures as bench-3 (record: bench)
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - The ring answer fix keeps bench-3's figures (record: bench)
    * - place-depth5-4
      - b2e6527
-     - ``make place reports timing ir``, scan shift simulation, structure
-       and crossings
-     - 45,160 placed cells, setup +11.7 ps, hold +7.4 ps, no overflow, IR
-       drop 10.54% at a clock root and 2.18% elsewhere (record:
-       place-depth5-4)
+     - placement
+     - +11.7
+     - 0.0
+     - +7.4
+     - 0
+     -
+     - 57.0
+     - The placement at RTL freeze passes structure and crossings, with 10.54%
+       IR drop at a clock root (record: place-depth5-4)
    * - route-1
      - 5090676, c1462c4
-     - clock trees, global and detailed routing, fill, GDS, SPEF, per-mode
-       timing, insertion and skew, scan shift on the routed netlist
-     - 0 routing violations, 51,330 cells, setup +17.7 ps, insertion and
-       skew within limits (nominal), scan shift passes (record: route-1)
+     - final
+     - +17.7
+     - 0.0
+     - -0.2
+     - 0
+     - 0
+     - 60.9
+     - Routing is clean, but 13 pins are over the slew limit and core shift
+       insertion is 353.5 ps late (record: route-1)
    * - signoff-1
      - c1462c4
-     - ``signoff run signoff/rbc.toml``, whole, on route-1
-     - FAIL: slack, IR drop (1.77%), DRC, LVS and equivalence pass; slew at
-       7 pins, controller clock slew and a stale crossings entry fail
-       (record: signoff-1)
+     - sign-off on route-1's layout
+     - +17.7
+     - 0
+     - +0.1
+     - 0 (route-1)
+     - 0 (route-1)
+     - 60.9
+     - SIGNOFF FAIL on slew at 7 pins, controller clock slew and a stale
+       crossings entry (record: signoff-1)
    * - signoff-2
      - e3f3f9d
-     - ``signoff run signoff/rbc.toml --record``, whole, on route-1
-     - OPEN: 26 checks pass; slew and clock slew stay open (record:
-       signoff-1)
+     - sign-off on route-1's layout
+     - +17.7
+     - 0
+     - +0.1
+     - 0 (route-1)
+     - 0 (route-1)
+     - 60.9
+     - SIGNOFF OPEN with 26 checks passed and its figures written to
+       runs/signoff.csv (record: signoff-1)
    * - eco-try-1
-     - 2d4b5dc before commit
-     - the ECO stage's first form on route-1's database, extracting in the
-       repair session itself
-     - stopped: 14 slew misses under the flow's constraints, 31 buffers in
-       20 nets, then 776,514 violations in the router's first pass at 25 GB
-       (record: eco-1)
+     - 2d4b5dc before commit, not in git
+     - ECO on route-1's database, stopped in detailed routing
+     - +17.7 before repair
+     - 0.0 before repair
+     - +0.8 before repair
+     - 0 (route-1)
+     - 1,244,318 at 60% of the first pass
+     - not recorded
+     - Extraction in the repair session drops the router's patches, so it
+       moved to a session of its own (record: eco-1)
    * - eco-try-2
      - 43bdac4
-     - the ECO stage with extraction in a session of its own, on route-1's
-       database, beside release-1's detailed routing
-     - stopped for memory (43 of 47 GB in use) with the router's first pass
-       at 20% and 0 violations (record: eco-1)
+     - ECO on route-1's database, stopped in detailed routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (route-1)
+     - 0 at 20% of the first pass
+     - not recorded
+     - Stopped for memory at 43 of 47 GB, so the repaired slew on route-1 was
+       never measured (record: eco-1)
    * - views-1
      - 43bdac4
-     - ``flow/views.tcl`` on route-1's database: LEF, func SDC, Liberty at
-       SS
-     - written; the Liberty session took 1 min 16 s
+     - hand-off views from route-1's database
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flow/views.tcl`` writes the LEF, func SDC and Liberty at SS, the
+       Liberty in 1 min 16 s
    * - ci-2
      - 43bdac4
-     - ``.ci/run`` on a fresh clone with an empty HOME
-     - pass in 13 min 53 s
+     - placement, early sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 13 min 53 s
    * - release-1
      - 07d4173, 43bdac4
-     - ``make route`` from a clean checkout, then ``make signoff``
-     - FAIL: 25 checks pass; hold misses by under 1 ps at FF in every mode;
-       slew and clock slew mended (record: release-1)
-   * - cts-exp1 to cts-exp4
-     - 07d4173 with changes to ``flow/cts.tcl``
-     - the clock-tree stage alone from release-1's placed database
-     - core shift insertion from 344.2 ps to 308.8 ps nominal by feeding
-       the clock gates from one buffer and removing delay and series
-       buffers (record: cts-gates)
+     - sign-off
+     - +20.1
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 61.0
+     - Slew and controller clock slew are mended, but hold misses by under
+       1 ps at FF and core shift insertion is 352.4 ps late (record:
+       release-1)
+   * - cts-exp1
+     - 07d4173 with ``flow/cts.tcl`` changed
+     - clock trees from release-1's placed database
+     - +10.8
+     - 0
+     - +5.0
+     -
+     -
+     - not recorded
+     - The delay buffer derate leaves core shift insertion at 344.2 ps
+       (record: cts-gates)
+   * - cts-exp2
+     - 07d4173 with ``flow/cts.tcl`` changed
+     - clock trees from release-1's placed database
+     - +10.8
+     - 0
+     - +4.9
+     -
+     -
+     - not recorded
+     - Removing the delay buffers moves core shift insertion only to
+       339.7 ps (record: cts-gates)
+   * - cts-exp3
+     - 07d4173 with ``flow/cts.tcl`` changed
+     - clock trees from release-1's placed database
+     - +10.8
+     - 0
+     - +4.7
+     -
+     -
+     - not recorded
+     - Feeding the clock gates from one buffer brings core shift insertion
+       to 327.5 ps (record: cts-gates)
+   * - cts-exp4
+     - 07d4173 with ``flow/cts.tcl`` changed
+     - clock trees from release-1's placed database
+     - +10.8
+     - 0
+     - +4.7
+     -
+     -
+     - not recorded
+     - Removing the series root buffer as well gives 308.8 ps, and e486354
+       adopts this tree (record: cts-gates)
    * - release-2
      - e486354
-     - ``make signoff`` from a clean checkout (2 h 17 min)
-     - FAIL: 25 checks pass; insertion within 350 ps with the late derate
-       in every fast domain and mode; hold misses at the ring's output ports
-       in shift (-13.8 ps at FF), 5 pins over the slew limit on one net
-       (324.6 ps) (record: release-2)
+     - sign-off
+     - +16.1
+     - 0
+     - -13.8
+     - 0
+     - 0
+     - 61.0
+     - Insertion is within 350 ps late, but shift port hold misses at FF and
+       5 pins stay over the slew limit (record: release-2)
    * - ci-3
      - f174c9a
-     - ``.ci/run`` on a fresh clone with an empty HOME
-     - pass in 15 min 46 s
+     - placement, early sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 15 min 46 s
    * - release-3
      - f174c9a
-     - ``make signoff`` in a clone holding release-2's build folder: the
-       second ECO step onward (67 min)
-     - SIGNOFF PASS, 28 checks; the project's own scripts pass; make
-       signoff: PASS (record: release-3)
+     - sign-off on release-2's stages up to the first ECO step
+     - +16.1
+     - 0
+     - +2.0
+     - 0 (release-2)
+     - 0, with 60,577 stock markers
+     - 61.0
+     - SIGNOFF PASS with 28 checks, and ``make signoff`` passes (record:
+       release-3)
    * - lock-3
      - f174c9a
-     - ``signoff run signoff/rbc.toml --only lock`` in the project's own
-       checkout
-     - pass
+     - lock check
+     -
+     -
+     -
+     -
+     -
+     -
+     - The limits match the locked copy in the project's own checkout
+       (record: release-3)
    * - ci-4
      - c9719a3
-     - ``.ci/run`` on a fresh clone with an empty HOME
-     - pass in 10 min 42 s
+     - placement, early sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 10 min 42 s
