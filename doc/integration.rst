@@ -46,9 +46,10 @@ through synchronizers.
 Resets
 ------
 
-The reset pins are active low and may change at any time. The minimum
-length of a reset and the behaviour during and after each reset are given in
-the interface specification, section Resets. The following rules apply at
+The reset pins are active low and may change at any time. A reset must last
+at least 100 ns with all three functional clocks running, so that the ring
+domain sees it for five cycles. The behaviour during and after each reset is
+given in the interface specification, section Resets. The following rules apply at
 the chip level:
 
 * The generator must be reset with ``rst_core_n``. The core forgets every
@@ -194,9 +195,16 @@ the block on M8 (horizontal) and M9 (vertical), and the block routes its
 signals on M1 to M7 only. The block's static IR drop is computed with each
 rail fed through 16 um bump pads every 50 um, each pad feeding the M9 strap
 segments under it, so the chip must place its bumps for the block on that
-pitch. The block's drop limit of 3% covers the path from its M9 pins to its
-cells. The drop of the chip grid above the pins adds to it and must be
-budgeted by the chip.
+pitch, over the block's M9 straps.
+
+The limit of 3% of VDD per rail covers the whole path from the bump to the
+cells, and the drops of the levels add. The block takes its measured drop
+from the pads to its cells, 1.8% at the workload's power (section Targets
+and measured results of the README gives the run), and leaves 1.2% of VDD
+per rail to the chip for the bump, the package and any grid between the
+bump and the block's M9 pins. A chip that feeds the block at a wider pitch
+must run the drop again with the block's grid, because the block's share
+grows with the distance between feed points.
 
 Test protocol
 -------------
@@ -250,50 +258,95 @@ Capture masks
 
 Capture between the two fast domains is off. The two controllers give their
 pulses on asynchronous clocks, so a register that captures data from the
-other fast domain may see the value before or after that domain's pulses.
-Every such register must be masked in the capture patterns. The registers
-that it feeds must be masked as well, because the second pulse carries the
-uncertain value one stage further. Equivalently, the test tool must treat
-every flop of the other fast domain as unknown at capture.
+other fast domain may see that domain's value from before, between or after
+its pulses. Every such register must be masked in the capture patterns. The
+registers that it feeds in its own domain must be masked as well, because
+the second pulse carries the uncertain value one stage further. Registers
+two stages away see only known values within the two pulses and are not
+masked.
+
+The mask list is generated from the final netlist by
+``scripts/capture_masks.sh`` and is part of the hand-off as
+``rbc_capture_masks.txt``. A scan flop is masked as cross when the
+combinational fan-in of its D pin, or of the enable of a clock gate on its
+clock path, reaches a flop of the other fast domain or the read data of a
+register file that depends on the other fast domain. A register file
+depends on the other domain when it is written on that domain's clock, or
+when its read or write port is driven from that domain. Of the ten register
+files, only the eight banks qualify, because they are written on
+``clk_link`` and read on ``clk_core``. A scan flop is masked as feeds when
+the same fan-in reaches a cross flop of its own domain. The ring domain
+needs no mask as long as ``clk_ring`` is pulsed outside the fast domains'
+capture window (step 4 of the test protocol).
+
+Each line of the list gives the chain, the position in the chain, the
+instance, the domain and the reason. The reason names one source for a
+cross flop and one cross flop for a feeds flop. Position 0 is the flop next
+to ``scan_out``, so its bit is on the pin in the first unload cycle, before
+the first ``scan_clk`` edge, and the bit at position p follows after p
+edges. Positions depend on the stitching, so the list is generated again for
+every layout. The list of the current layout masks 1,937 of the 13,429 scan
+flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 16 21 21 21 21
 
    * - Domain
-     - Registers
-     - Source in the other fast domain
+     - Scan flops
+     - Cross
+     - Feeds
+     - Masked
    * - link
-     - both stages of the issue queue's write-pointer synchronizer
-     - issue queue write pointer
-   * - link
-     - tag state in ``rbc_merge`` that an issue notice loads
-     - issue queue entries
-   * - link
-     - both stages of the done queue's read-pointer synchronizer
-     - done queue read pointer
-   * - link
-     - link copy of the timeout enable and epoch length, and both stages
-       of its toggle synchronizer
-     - TIMEOUT register and its toggle
+     - 2,578
+     - 46
+     - 739
+     - 785
    * - core
-     - both stages of the done queue's write-pointer synchronizer
-     - done queue write pointer
-   * - core
-     - the checker's event registers, which are loaded from the head of
-       the done queue at the pop
-     - done queue entries
-   * - core
-     - both stages of the issue queue's read-pointer synchronizer
-     - issue queue read pointer
-   * - core
-     - bank read capture registers (C3)
-     - bank macro contents written on ``clk_link``
+     - 10,602
+     - 536
+     - 616
+     - 1,152
+   * - ring
+     - 249
+     - 0
+     - 0
+     - 0
 
-The crossings between the ring domain and the core need no mask as long as
-``clk_ring`` is pulsed outside the fast domains' capture window (step 4
-above). Otherwise the ring handshake synchronizers, the core's copy of the
-ring request and the ring node's response register must be masked too.
+The link domain's cross flops are the first stages of the issue queue's
+write-pointer synchronizer and of the done queue's read-pointer
+synchronizer, the issue queue's output register, the link copy of the
+timeout enable and epoch length, and the first stage of its toggle
+synchronizer. Most of its feeds flops hold the tag state in ``rbc_merge``
+that an issue notice loads. The core domain's cross flops are the bank read
+capture registers (C3), the done queue's output register and the first
+stages of the done queue's write-pointer and the issue queue's
+read-pointer synchronizers. Its feeds flops are mainly the failure log's
+data input and the C5 byte error flags, which take the bank data one stage
+further, and the checker's event registers loaded from the done queue.
+
+The same script checks the list by simulation of the final netlist. Each
+of 256 weighted random loads is shifted into every chain, captured with
+the link domain's pulses entirely before the core domain's, entirely after
+them and interleaved, and unloaded. The orders are set at the ports by the
+periods of ``clk_link`` and ``clk_core`` around the rising edge of
+``test_trigger``, and ``clk_ring`` receives the same two pulses ahead of
+the trigger in every order. The check passes only if every unloaded bit
+that differs between two orders is on the list and some listed bits do
+differ. On the current layout 623 bits differ, every one of them listed.
+They include 45 of the 46 link cross flops and 518 of the 536 core cross
+flops, but only 60 of the 1,355 feeds flops. The feeds of the bank read
+capture registers cannot differ, because at the first core pulse those
+registers take the read started in the last shift cycle. They are masked
+all the same, since a test tool that does not model the register files
+treats that data as unknown.
+
+The contents that the banks, ``u_cov`` and ``u_ctx`` hold after a capture
+can depend on the order of the pulses, and a later pattern may read them.
+The test tool must therefore treat the read data of every register file as
+unknown. The simulation is two-state, so it cannot show an unknown value
+from the register file models. No pattern generation is run in the
+project, so no pattern set has applied the masks.
 
 Hand-off
 --------

@@ -85,6 +85,11 @@ done
 damaged slvt_share && expect slvt_share "FAIL SLVT share is over 35%" \
   env CHECK_DB="$out/slvt_share/4_1_global.odb" bash -c "cd '$root' && openroad -no_init -exit scripts/slvt_share.tcl"
 
+# a capture mask taken off the list, on the final database
+expect capture_drop "capture_masks: FAIL \(1 of [0-9]+ differing bits not on the list\)" \
+  env CAPTURE_DROP=1 CAPTURE_PATTERNS=16 CAPTURE_BUILD="$out/capture_drop" \
+  "$root/scripts/capture_masks.sh" "$root/build/flow/6_final.odb"
+
 if [ $missed -ne 0 ]; then
   echo "negative_checks: FAIL ($missed missed)"
   exit 1

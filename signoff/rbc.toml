@@ -35,5 +35,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[extra_bench]]
 top = "rbc_test_tb"
 files = ["tb/rbc_ref.sv", "tb/rbc_test_tb.sv"]
-plusargs = ["+test=capture", "+test=shift"]
+plusargs = ["+test=capture", "+test=shift", "+test=shift_log"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "rbc_tb"
+files = ["tb/rbc_ref.sv", "tb/rbc_scoreboard.sv", "tb/rbc_tb.sv"]
+plusargs = ["+test=reissue_count"]
 timescale = "1ns/1ps"

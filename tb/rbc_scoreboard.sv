@@ -188,6 +188,8 @@ package rbc_scoreboard_pkg;
     real latency_worst;
     int latency_samples;
     bit measure_latency;
+    longint reissue_left;
+    request_t reissue_request;
 
     // register ring
     ring_send_t ring_tx [$];
@@ -264,6 +266,8 @@ package rbc_scoreboard_pkg;
       latency_worst = 0.0;
       latency_samples = 0;
       measure_latency = 0;
+      reissue_left = 0;
+      reissue_request = '0;
       ring_next_id = 0;
       ring_cycle = 0;
       ring_last_request = -100;
@@ -615,6 +619,14 @@ package rbc_scoreboard_pkg;
     endfunction
 
     function void choose_request();
+      // a stream of requests for one issued tag, one per cycle
+      if (reissue_left > 0) begin
+        pending_job = job_of(reissue_request, PLAN_NONE, 0);
+        pending_job.forced = 1;
+        pending = 1;
+        reissue_left--;
+        return;
+      end
       if (jobs.size() > 0) begin
         int tag = int'(jobs[0].request.tag);
         if (jobs[0].forced || !model.issued[tag]) begin

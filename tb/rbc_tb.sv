@@ -951,6 +951,33 @@ module rbc_tb;
     check_all("lane saturation", 1);
   endtask
 
+  // REISSUE counts one request per core cycle at most, so carrying it past bit 22 takes 2^22
+  // requests (about 3.9 ms). The enable bit is cleared so that the tag never times out.
+  task automatic run_reissue_count();
+    logic [63:0] key = random_key();
+    request_t request = bench.random_request(17, 8, 8);
+    longint accepted;
+    longint steps [2] = '{(64'd1 << 22) - 16, 32};
+    set_configuration(key, 32'h0000_0400);
+    issue(request, accepted);
+    bench.reissue_request = request;
+    foreach (steps[i]) begin
+      bench.reissue_left = steps[i];
+      while (bench.reissue_left > 0 || bench.pending) @(posedge clk_core);
+      core_cycles(8);
+      $display("reissue_count: %0d reissues at %0.0f ns", model.reissue, $realtime);
+      bench.ring_expect(REG_REISSUE, model.reissue, $sformatf("REISSUE after %0d reissues", model.reissue));
+      ring_sync();
+    end
+    if (model.reissue != (32'd1 << 22) + 16) bench.fail($sformatf("bench: %0d reissues counted", model.reissue));
+
+    // the tag completes and is returned
+    bench.script_push(bench.make_beat(request, 0, 8, '0), bench.link_cycle + 4, 0);
+    drain(20000.0, "reissue_count");
+    set_configuration(key, TIMEOUT_RESET);
+    check_all("reissue_count", 0);
+  endtask
+
   task automatic run_reset_link();
     logic [63:0] key = random_key();
     set_configuration(key, TIMEOUT_RESET);
@@ -1274,6 +1301,7 @@ module rbc_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_all": run_reset_all();
+      "reissue_count": run_reissue_count();
       default: bench.fail($sformatf("unknown test '%s'", test_name));
     endcase
 
@@ -1285,7 +1313,10 @@ module rbc_tb;
     $finish;
   end
 
+  // the counter run lasts about 4 ms
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "reissue_count") watchdog_ns = 5.0e6;
     #(watchdog_ns);
     $display("ERROR watchdog: the run did not finish in %0.0f ns", watchdog_ns);
     $display("BENCH FAIL");

@@ -15,7 +15,9 @@ module rbc_test_tb;
   localparam logic [8:0] REG_CHECKED = 9'h004;
   localparam logic [8:0] REG_FAILED = 9'h005;
   localparam logic [8:0] REG_LINK_RESETS = 9'h008;
+  localparam logic [8:0] REG_LOG_STATUS = 9'h00B;
   localparam logic [8:0] REG_LANE_ERR = 9'h020;
+  localparam logic [8:0] REG_LOG_DATA = 9'h120;
 
   // kinds of output change
   localparam int KIND_RETURN = 0;
@@ -488,6 +490,25 @@ module rbc_test_tb;
     #(SCAN_PERIOD / 2.0);
   endtask
 
+  // A ring request to this node in capture. The core needs about eight pulses between the
+  // node's first and second ring pulse to carry out the access and turn its acknowledge, so
+  // six windows go between them.
+  task automatic capture_read(logic [8:0] address, string name, output logic [31:0] data);
+    logic [47:0] frame = ring_frame(0, address, random_word(), 0, 0);
+    ring_in_valid = 1;
+    ring_in_data = frame;
+    ring_pulse(1);
+    ring_in_valid = 0;
+    ring_in_data = {16'($urandom()), random_word()};
+    for (int k = 1; k <= 6; k++) trigger(k);
+    for (int pulse = 2; pulse <= 4; pulse++) ring_pulse(pulse);
+    data = ring_out_data[31:0];
+    if (ring_out_valid !== 1'b1) fail($sformatf("%s: no ring answer in capture", name));
+    else if (ring_out_data[42] !== 1'b1 || ring_out_data[43] !== 1'b0 || ring_out_data[47:44] !== frame[47:44]
+             || ring_out_data[41:32] !== frame[41:32])
+      fail($sformatf("%s: ring answer 0x%012h to request 0x%012h in capture", name, ring_out_data, frame));
+  endtask
+
   // runs
 
   task automatic run_capture();
@@ -735,6 +756,98 @@ module rbc_test_tb;
     mission_check("after shift");
   endtask
 
+  // In shift, scan_en holds every clock gate open, so each failure log entry loads the checker's
+  // data at every rising edge of scan_clk. A tag's data reaches the log in C6, one pulse ahead of
+  // its return in C7. Shifting stops two pulses and then one pulse before a clean tag's return,
+  // and the entry that LOG_DATA shows in capture must hold the tag before it, then the tag.
+  task automatic run_shift_log();
+    int pulse = 0;
+    int latency = 0;
+    int log_dws [2] = '{0, 7};
+    logic [31:0] data;
+
+    mission_check("before test mode");
+    enter_test_mode();
+    scan_en = 1;
+    #(20.0);
+    rst_ring_n = 1;
+    repeat (8) begin
+      pulse++;
+      scan_pulse(pulse);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      request_t request [2];
+      int beat_pulse = 0;
+      int stop = 0;
+      string where = $sformatf("shift_log round %0d", round);
+
+      for (int i = 0; i < 2; i++) begin
+        request[i] = random_request(20 + 2 * round + i, 8);
+        req_valid = 1;
+        req_data = pack_request(request[i]);
+        while (req_ready !== 1'b1) begin
+          pulse++;
+          scan_pulse(pulse);
+        end
+        pulse++;
+        scan_pulse(pulse);
+        req_valid = 0;
+      end
+
+      // the first tag times the return, the second stops short of it
+      for (int i = 0; i < 2; i++) begin
+        repeat (16) begin
+          pulse++;
+          scan_pulse(pulse);
+        end
+        cpl_valid = 1;
+        cpl_header = beat_header(request[i], 0, 8);
+        cpl_data = beat_data(KEY_RESET, request[i], 0, 8);
+        pulse++;
+        beat_pulse = pulse;
+        scan_pulse(pulse);
+        cpl_valid = 0;
+        if (i == 0) begin
+          while (ret_valid !== 1'b1 && pulse - beat_pulse < 40) begin
+            pulse++;
+            scan_pulse(pulse);
+          end
+          latency = pulse - beat_pulse;
+          if (ret_valid !== 1'b1 || ret_tag !== request[0].tag || ret_error !== 1'b0)
+            fail($sformatf("%s: tag %0d not returned clean within 40 pulses of its beat", where, request[0].tag));
+        end else begin
+          stop = beat_pulse + latency - 2 + round;
+          while (pulse < stop) begin
+            pulse++;
+            scan_pulse(pulse);
+            if (ret_valid === 1'b1) fail($sformatf("%s: tag %0d returned after pulse %0d, before the stop", where, ret_tag, pulse));
+          end
+        end
+      end
+      $display("%s: return %0d pulses after the beat, shift stopped at pulse %0d, %0d before the return", where, latency,
+               stop, 2 - round);
+
+      scan_en = 0;
+      #(20.0);
+      capture_read(REG_LOG_STATUS, {where, ": LOG_STATUS"}, data);
+      if (data !== 32'd1) fail($sformatf("%s: LOG_STATUS reads 0x%08h in capture, expected 1", where, data));
+      foreach (log_dws[k]) begin
+        request_t held = request[round];
+        logic [31:0] want = pattern(KEY_RESET, held.seed, held.address + 38'(log_dws[k]));
+        capture_read(REG_LOG_DATA + 9'(log_dws[k]), $sformatf("%s: LOG_DATA[%0d]", where, log_dws[k]), data);
+        if (data !== want)
+          fail($sformatf("%s: LOG_DATA[%0d] reads 0x%08h in capture, expected 0x%08h of tag %0d", where, log_dws[k], data,
+                         want, held.tag));
+      end
+      scan_en = 1;
+      #(20.0);
+    end
+
+    leave_test_mode("after shift_log");
+    mission_check("after shift_log");
+  endtask
+
   function automatic int name_hash(string name);
     int hash = 17;
     for (int i = 0; i < name.len(); i++) hash = hash * 31 + int'(name[i]);
@@ -789,6 +902,7 @@ module rbc_test_tb;
     case (test_name)
       "capture": run_capture();
       "shift": run_shift();
+      "shift_log": run_shift_log();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
