@@ -120,6 +120,8 @@ signoff: $(B)/6_final.odb final-timing views pictures
 	scripts/occ_pulse.sh || status=1; \
 	scripts/four_state.sh || status=1; \
 	scripts/clock_tree_check.sh $(B)/reports || status=1; \
+	grep -q "^capture_masks: PASS" $(CAPTURE_BUILD).log || { echo "capture_masks: FAIL (see $(CAPTURE_BUILD).log)"; status=1; }; \
+	tests/formal/mutants.sh $(B)/../formal || status=1; \
 	CHECK_DB=$(B)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	scripts/ci_flow.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \

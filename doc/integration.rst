@@ -351,39 +351,60 @@ project, so no pattern set has applied the masks.
 Hand-off
 --------
 
-The Makefile builds every item below from a clean checkout: ``make views``
-writes the first six into ``build/flow/views``, each view in an OpenROAD
-session of its own.
+``make views`` builds every item below from the final database into
+``build/flow/views``, each timing view and constraint file in an OpenROAD
+session of its own, and writes ``MANIFEST`` beside them with the source and
+checksum of each file. ``make signoff`` builds them from a clean checkout
+together with the whole flow. The step fails when the LEF and the pin order
+view disagree on a west pin, when the pulse report fails, or when the
+capture mask list is missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 22 26 52
 
    * - Item
+     - File
      - Content
    * - GDS
-     - final layout of the block (``rbc.gds``)
+     - ``rbc.gds``
+     - final layout of the block, with fill
    * - LEF
-     - abstract with pin positions, obstructions on M1 to M7 and supply pins
-       on M9 (``rbc.lef``)
+     - ``rbc.lef``
+     - abstract with pin positions, obstructions on M1 to M7 and supply
+       pins on M9
    * - Liberty
-     - timing model of the block's ports in mission mode at SS, TT and FF
-       (``rbc_SS.lib``, ``rbc_TT.lib``, ``rbc_FF.lib``), from the extracted
-       layout and without the ports' driving cells, so that the integrator's
-       own drivers are counted once. The register files have a typical view
-       only, which stands at every corner, so the arcs through them are
-       estimates at SS and FF.
+     - ``rbc_SS.lib``, ``rbc_TT.lib``, ``rbc_FF.lib``
+     - timing model of the block's ports in mission mode, from the extracted
+       layout and without the ports' driving cells, so that the
+       integrator's own drivers are counted once
    * - netlist
-     - final Verilog netlist with the scan chains stitched (``rbc.v``)
+     - ``rbc.v``
+     - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics of the final layout (``rbc.spef``)
+     - ``rbc.spef``
+     - extracted parasitics of the final layout
    * - SDC
+     - ``rbc_func.sdc``, ``rbc_shift.sdc``, ``rbc_capture.sdc``
      - constraints for mission, shift and capture, each mode written out in
-       one file as the timer reads it (``rbc_func.sdc``, ``rbc_shift.sdc``,
-       ``rbc_capture.sdc``)
-   * - pulse report
-     - result of the controller simulation over every trigger phase
+       one file as the timer reads it
    * - west edge pin order
-     - section West edge pin order above
+     - ``rbc_west_pins.txt``
+     - every west pin from north to south with its layer and offset, as in
+       section West edge pin order above
+   * - pulse report
+     - ``rbc_pulse_report.txt``
+     - the controller simulation over every trigger phase at 1000 ps and
+       941 ps, on the RTL and on the controller cells of the final netlist
+       with zero delay and with SDF delays of the final layout at SS and FF
    * - capture masks
+     - ``rbc_capture_masks.txt``
      - section Capture masks above
+
+The register files have a typical view only, which stands at every corner.
+Every figure that passes through them is therefore an estimate at SS and FF:
+the arcs of the Liberty views through the banks, ``u_cov`` and ``u_ctx``,
+and the SS and FF slack of the paths that start or end at a register file.
+The pulse report's netlist runs take their delays from an SDF without the
+5% derate, and the simulator does no timing checks, which are left to static
+timing.

@@ -68,11 +68,29 @@ final-timing: $(B)/6_final.odb
 	  grep -E "^timing" $(B)/6_timing_$$mode.log; \
 	done
 
-# hand-off views: the LEF abstract, each mode's SDC, the timing view at each corner, and the final
-# netlist, SPEF and GDS beside them
+# hand-off views: the LEF abstract and the west edge pin order, each mode's SDC, the timing view at each
+# corner, the controllers' pulse report and the capture mask list, with the final netlist, SPEF and GDS
+# beside them and a manifest of all
 VIEW_DIR := $(B)/views
+OCC_DIR := $(B)/../occ
+
+# capture mask list traced from the final netlist, checked by the capture simulation
+# A failed simulation leaves its verdict in the log for make signoff to judge, so that the views and the
+# sign-off command still run. A missing list fails here.
+CAPTURE_BUILD ?= $(B)/../capture
+CAPTURE_MASKS ?= $(CAPTURE_BUILD)/rbc_capture_masks.txt
+CAPTURE_MASK_STEP ?= capture
+
+.PHONY: capture
+capture: $(B)/6_final.odb
+	@echo "capture: $(CAPTURE_BUILD).log"
+	@CAPTURE_BUILD=$(CAPTURE_BUILD) scripts/capture_masks.sh $(B)/6_final.odb > $(CAPTURE_BUILD).log 2>&1; \
+	tail -n 8 $(CAPTURE_BUILD).log; \
+	[ -f $(CAPTURE_MASKS) ]
+
 .PHONY: views
-views: $(B)/6_final.odb
+views: $(B)/6_final.odb $(CAPTURE_MASK_STEP)
+	@rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR)
 	$(call run,views_lef,VIEW=lef $(BACKEND) flow/views.tcl)
 	@for mode in func shift capture; do \
@@ -84,7 +102,22 @@ views: $(B)/6_final.odb
 	@cp $(B)/6_final.v $(VIEW_DIR)/rbc.v
 	@cp $(B)/6_final.spef $(VIEW_DIR)/rbc.spef
 	@cp $(B)/6_final.gds $(VIEW_DIR)/rbc.gds
-	@ls $(VIEW_DIR)
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_views.py pins $(VIEW_DIR)/rbc.lef $(VIEW_DIR)/rbc_west_pins.txt || status=1; \
+	echo "views_pulse: $(B)/views_pulse.log"; \
+	OCC_BUILD=$(OCC_DIR) scripts/occ_pulse.sh $(B)/6_final.v > $(B)/views_pulse.log 2>&1 || status=1; \
+	grep -E "^(rtl|netlist) |^OCC FAIL|^occ_pulse:" $(B)/views_pulse.log; \
+	cp $(OCC_DIR)/pulse_report.txt $(VIEW_DIR)/rbc_pulse_report.txt || status=1; \
+	if [ -f $(CAPTURE_MASKS) ]; then \
+	  cp $(CAPTURE_MASKS) $(VIEW_DIR)/rbc_capture_masks.txt || status=1; \
+	elif [ -n "$(CAPTURE_MASK_STEP)" ]; then \
+	  echo "views: FAIL, no capture mask list $(CAPTURE_MASKS) after $(CAPTURE_MASK_STEP)"; status=1; \
+	fi; \
+	$(PYTHON_EXE) scripts/check_views.py manifest $(VIEW_DIR) $(B) $(CAPTURE_MASKS) \
+	  $(if $(CAPTURE_MASK_STEP),required,optional) || status=1; \
+	ls $(VIEW_DIR); \
+	if [ $$status -ne 0 ]; then echo "views: FAIL"; exit 1; fi; \
+	echo "views: PASS"
 
 # the final layout by unit, and the congestion at global route
 .PHONY: pictures

@@ -154,8 +154,46 @@ if {$misses > 0} {
   puts [format "eco: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $nets]]
   global_route -end_incremental -congestion_report_file $report_dir/${to}_congestion.rpt
 
+  # A pin left without an access point stops the router (DRT-1231), also on a net that the repair did not
+  # touch. The wires of every net on the cells beside a changed cell are then destroyed as well, and the route
+  # runs again on the guides that it has.
   set_thread_count $threads
-  detailed_route -output_drc $report_dir/${to}_drc.rpt -verbose 1
+  set reach 0.0
+  while {[catch {detailed_route -output_drc $report_dir/${to}_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || $reach >= 4.0} { error $message }
+    set reach [expr {$reach + 2.0}]
+    set step [dbu 2.0]
+    set row [dbu 0.27]
+    set near [dict create]
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+      set box [$inst getBBox]
+      set x0 [expr {([$box xMin] - [dbu $reach]) / $step}]
+      set x1 [expr {([$box xMax] + [dbu $reach]) / $step}]
+      set y0 [expr {([$box yMin] - $row) / $row}]
+      set y1 [expr {([$box yMax] + $row) / $row}]
+      for {set x $x0} {$x <= $x1} {incr x} {
+        for {set y $y0} {$y <= $y1} {incr y} { dict set near $x,$y 1 }
+      }
+    }
+    set count 0
+    foreach inst [[block] getInsts] {
+      set box [$inst getBBox]
+      set key [expr {(([$box xMin] + [$box xMax]) / 2) / $step}],[expr {(([$box yMin] + [$box yMax]) / 2) / $row}]
+      if {![dict exists $near $key]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr count
+        }
+      }
+    }
+    puts [format "eco: a pin without access point, wires of %d more nets within %.0f um of a changed cell destroyed" $count $reach]
+  }
   check_placement -verbose
   global_connect
 

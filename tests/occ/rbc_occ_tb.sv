@@ -23,6 +23,14 @@ module rbc_occ_tb;
     .clk_out(clk_out)
   );
 
+  // delays of the final layout, when the netlist controller is simulated with an SDF
+  string sdf_file;
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+    end
+  end
+
   // functional clock, 50% duty
   initial begin
     period_ns = 1.0;
@@ -32,6 +40,9 @@ module rbc_occ_tb;
     scan_period_ns = 10.0;
     phase_step_ns = 0.010;
     tolerance_ns = 0.0001;
+    if ($value$plusargs("tolerance_ps=%f", tolerance_ns)) begin
+      tolerance_ns = tolerance_ns / 1000.0;
+    end
     #0.3;
     forever begin
       func_clk = 1'b1;
@@ -42,6 +53,10 @@ module rbc_occ_tb;
   end
 
   // every phase of clk_out is measured against the clock it must come from
+  // With delays, the high phase at clk_out differs from half a period by the fall delay less the rise delay
+  // of its clock's path, so the expected widths are set from the delays measured before the sweep.
+  real    func_high_ns;
+  real    scan_high_ns;
   real    last_edge_ns = 0.0;
   real    width_ns;
   real    first_rise_ns = -1.0;
@@ -65,7 +80,7 @@ module rbc_occ_tb;
     width_ns = $realtime - last_edge_ns;
     if (clk_out === 1'b0) begin
       // end of a high phase
-      if (!(abs_diff(width_ns, period_ns / 2.0) < tolerance_ns || abs_diff(width_ns, scan_period_ns / 2.0) < tolerance_ns)) begin
+      if (!(abs_diff(width_ns, func_high_ns) < tolerance_ns || abs_diff(width_ns, scan_high_ns) < tolerance_ns)) begin
         runts = runts + 1;
         $display("RUNT high phase of %0.4f ns ending at %0.4f ns (test_mode %b scan_en %b)", width_ns, $realtime, test_mode, scan_en);
       end
@@ -76,7 +91,7 @@ module rbc_occ_tb;
         second_width_ns = width_ns;
       end
     end else if (clk_out === 1'b1) begin
-      if (width_ns < period_ns / 2.0 - tolerance_ns) begin
+      if (width_ns < period_ns - func_high_ns - tolerance_ns) begin
         runts = runts + 1;
         $display("RUNT low phase of %0.4f ns ending at %0.4f ns (test_mode %b scan_en %b)", width_ns, $realtime, test_mode, scan_en);
       end
@@ -188,7 +203,7 @@ module rbc_occ_tb;
         misses = misses + 1;
         $display("MISS pulse spacing %0.4f ns", second_rise_ns - first_rise_ns);
       end
-      if (abs_diff(first_width_ns, period_ns / 2.0) >= tolerance_ns || abs_diff(second_width_ns, period_ns / 2.0) >= tolerance_ns) begin
+      if (abs_diff(first_width_ns, func_high_ns) >= tolerance_ns || abs_diff(second_width_ns, func_high_ns) >= tolerance_ns) begin
         misses = misses + 1;
         $display("MISS pulse widths %0.4f and %0.4f ns", first_width_ns, second_width_ns);
       end
@@ -214,13 +229,66 @@ module rbc_occ_tb;
     end
   endtask
 
+  // A trial takes under 100 periods of simulated time, so a sweep that runs past 300 a trial is stuck.
+  initial begin
+    #0.1;
+    #(300.0 * period_ns * (period_ns / phase_step_ns + 1.0));
+    $display("OCC FAIL period %0.1f ps, time-out after %0d phases", period_ns * 1000.0, trials);
+    $finish;
+  end
+
+  // clock path delays, from func_clk in mission mode and from scan_clk in shift
+  task automatic measure_paths();
+    real start_ns;
+    real func_rise_ns;
+    real func_fall_ns;
+    real scan_rise_ns;
+    real scan_fall_ns;
+    @(posedge func_clk);
+    start_ns = $realtime;
+    @(posedge clk_out);
+    func_rise_ns = $realtime - start_ns;
+    @(negedge func_clk);
+    start_ns = $realtime;
+    @(negedge clk_out);
+    func_fall_ns = $realtime - start_ns;
+
+    test_mode = 1'b1;
+    wait_cycles(6);
+    scan_en = 1'b1;
+    #(scan_period_ns / 2.0);
+    scan_clk = 1'b1;
+    start_ns = $realtime;
+    @(posedge clk_out);
+    scan_rise_ns = $realtime - start_ns;
+    #(scan_period_ns / 2.0 - scan_rise_ns);
+    scan_clk = 1'b0;
+    start_ns = $realtime;
+    @(negedge clk_out);
+    scan_fall_ns = $realtime - start_ns;
+    #(scan_period_ns / 2.0);
+    scan_en = 1'b0;
+    wait_cycles(6);
+    test_mode = 1'b0;
+    wait_cycles(8);
+
+    func_high_ns = period_ns / 2.0 + func_fall_ns - func_rise_ns;
+    scan_high_ns = scan_period_ns / 2.0 + scan_fall_ns - scan_rise_ns;
+    $display("func_clk to clk_out: %0.1f ps rising, %0.1f ps falling, high phase %0.1f ps",
+             func_rise_ns * 1000.0, func_fall_ns * 1000.0, func_high_ns * 1000.0);
+    $display("scan_clk to clk_out: %0.1f ps rising, %0.1f ps falling, high phase %0.1f ps",
+             scan_rise_ns * 1000.0, scan_fall_ns * 1000.0, scan_high_ns * 1000.0);
+  endtask
+
   initial begin
     real phase_ns;
     wait_cycles(8);
+    $display("pulse report: functional period %0.1f ps, trigger and mode switch phase step %0.1f ps, width tolerance %0.1f ps",
+             period_ns * 1000.0, phase_step_ns * 1000.0, tolerance_ns * 1000.0);
+    measure_paths();
     measuring = 1'b1;
-    $display("pulse report: functional period %0.1f ps, trigger and mode switch phase step %0.1f ps", period_ns * 1000.0, phase_step_ns * 1000.0);
     phase_ns = 0.0;
-    while (phase_ns < period_ns - tolerance_ns) begin
+    while (phase_ns < period_ns - 0.0001) begin
       trial(phase_ns);
       phase_ns = phase_ns + phase_step_ns;
     end
