@@ -82,6 +82,10 @@ if {$misses > 0} {
       lappend changed $inst
     }
   }
+
+  # A site of room on each side of a new or resized cell, so that it leaves its neighbours' pins reachable.
+  set names [lmap inst $changed { $inst getName }]
+  if {[llength $names] > 0} { set_placement_padding -instances [get_cells $names] -left 1 -right 1 }
   detailed_placement
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -105,45 +109,54 @@ if {$misses > 0} {
   puts [format "eco: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $nets]]
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
-  # A pin left without an access point stops the router (DRT-1231), also on a net that the repair did not
-  # touch. The wires of every net on the cells beside a changed cell are then destroyed as well, and the route
-  # runs again on the guides that it has.
+  # A pin left without an access point stops the router (DRT-1231), also at a cell that the repair did not
+  # touch. The router names the pin in this stage's log. Its cell is moved by legalization with a site of room
+  # on each side, every wire on it is destroyed, and the route runs again on the guides that it has. Should
+  # that fail, every wire is destroyed and the whole layout is routed again from its guides.
   set_thread_count $threads
-  set reach 0.0
+  set attempts 0
   while {[catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message] || $reach >= 4.0} { error $message }
-    set reach [expr {$reach + 2.0}]
-    set step [dbu 2.0]
-    set row [dbu 0.27]
-    set near [dict create]
-    foreach inst [[block] getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-      set box [$inst getBBox]
-      set x0 [expr {([$box xMin] - [dbu $reach]) / $step}]
-      set x1 [expr {([$box xMax] + [dbu $reach]) / $step}]
-      set y0 [expr {([$box yMin] - $row) / $row}]
-      set y1 [expr {([$box yMax] + $row) / $row}]
-      for {set x $x0} {$x <= $x1} {incr x} {
-        for {set y $y0} {$y <= $y1} {incr y} { dict set near $x,$y 1 }
-      }
+    incr attempts
+    if {![string match *DRT-1231* $message] || $attempts > 2} { error $message }
+    set log [open $build_dir/5_2_eco.log]
+    set text [read $log]
+    close $log
+    set stuck {}
+    foreach {line name} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
+      set inst [[block] findInst $name]
+      if {$inst ne "NULL" && $inst ni $stuck} { lappend stuck $inst }
     }
-    set count 0
-    foreach inst [[block] getInsts] {
-      set box [$inst getBBox]
-      set key [expr {(([$box xMin] + [$box xMax]) / 2) / $step}],[expr {(([$box yMin] + [$box yMax]) / 2) / $row}]
-      if {![dict exists $near $key]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$attempts >= 2 || [llength $stuck] == 0} {
+      set count 0
+      foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire
           incr count
         }
       }
+      puts "eco: no access point, the wires of all $count nets destroyed and routed again from the guides"
+      continue
     }
-    puts [format "eco: a pin without access point, wires of %d more nets within %.0f um of a changed cell destroyed" $count $reach]
+    foreach inst [[block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    foreach inst $stuck { $inst setPlacementStatus PLACED }
+    set_placement_padding -instances [get_cells [lmap inst $stuck { $inst getName }]] -left 1 -right 1
+    detailed_placement
+    foreach inst [[block] getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    foreach inst $stuck {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+    }
+    puts "eco: no access point at [join [lmap inst $stuck { $inst getName }] {, }], moved and routed again"
   }
   check_placement -verbose
   global_connect
