@@ -6,13 +6,23 @@ source $constraints/rbc_clocks.sdc
 # scan shift: every register runs on scan_clk through the clock multiplexers
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en is held high at the scan flops and at the multiplexer selects, not at its port. A constant on the
+# scan_en is held high at every load of its buffer tree except the clock gates' SE pins. A constant on the
 # SE pin of the kit's clock gate makes the timer drop the gate's rising CLK to GCLK arc, and every register
-# behind a gate would then have no clock in this mode.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
-foreach mux {u_occ_link.u_clock_mux u_occ_core.u_clock_mux u_ring_clock_mux} {
-  set_case_analysis 1 [get_pins "$mux.u_select_inv/A $mux.u_mux/B2"]
+# behind a gate would then have no clock in this mode. The gates' own checks on SE stay timed.
+set scan_en_nets [list [list [get_nets scan_en] 1]]
+while {[llength $scan_en_nets] > 0} {
+  lassign [lindex $scan_en_nets 0] net value
+  set scan_en_nets [lrange $scan_en_nets 1 end]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match BUF* $cell] || [string match INV* $cell]} {
+      set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+      set next [expr {[string match INV* $cell] ? 1 - $value : $value}]
+      lappend scan_en_nets [list [get_nets -of_objects $output] $next]
+    } elseif {![string match ICG* $cell]} {
+      set_case_analysis $value $pin
+    }
+  }
 }
 
 source $constraints/rbc_completion.sdc

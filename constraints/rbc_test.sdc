@@ -30,8 +30,3 @@ if {$rbc_mode eq "shift"} {
 }
 set_max_delay 940 -ignore_clock_latency -from [get_ports test_trigger]
 set_false_path -hold -from [get_ports test_trigger]
-
-# scan_en stays high through shift, so its path into the controllers' trigger logic carries no transition
-if {$rbc_mode eq "shift"} {
-  set_false_path -from [get_ports scan_en] -to [get_clocks {clk_link clk_core}]
-}

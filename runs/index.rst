@@ -402,3 +402,47 @@ figure.
      -
      - not recorded
      - ``.ci/run`` passes on a fresh clone with an empty HOME in 10 min 42 s
+   * - release-4
+     - 5cee6e2
+     - first ECO step, stopped in its detailed route
+     - +16.2
+     - 0
+     - −2.0
+     - 0
+     - 0 after detailed routing
+     - 60.6 at global route
+     - The fixed west-edge order costs 4 ps of func setup at placement and
+       routes clean; the ECO route stops on DRT-1231 at a pin that the
+       repair did not touch (record: release-4)
+   * - bench-5
+     - ad460a2
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - Runs ``reissue_count`` and ``shift_log`` catch mutants 3 and 18, and
+       mutant 93 is proved equivalent on the checker (record: bench)
+   * - capture-1
+     - ad460a2
+     - capture simulation on release-3's final netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - 623 bits differ between the pulse orders and every one is on the
+       list of 1,937 (integration notes, section Capture masks)
+   * - checks-2
+     - 5cee6e2 to c1ad012
+     - the new own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - Every new check fails on its fault (record: checks-2)
