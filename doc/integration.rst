@@ -285,8 +285,8 @@ cross flop and one cross flop for a feeds flop. Position 0 is the flop next
 to ``scan_out``, so its bit is on the pin in the first unload cycle, before
 the first ``scan_clk`` edge, and the bit at position p follows after p
 edges. Positions depend on the stitching, so the list is generated again for
-every layout. The list of the current layout masks 1,937 of the 13,429 scan
-flops.
+every layout. On the layout of run release-3 the list masks 1,937 of the
+13,429 scan flops (run capture-1).
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ periods of ``clk_link`` and ``clk_core`` around the rising edge of
 ``test_trigger``, and ``clk_ring`` receives the same two pulses ahead of
 the trigger in every order. The check passes only if every unloaded bit
 that differs between two orders is on the list and some listed bits do
-differ. On the current layout 623 bits differ, every one of them listed.
+differ. On that layout 623 bits differ, every one of them listed.
 They include 45 of the 46 link cross flops and 518 of the 536 core cross
 flops, but only 60 of the 1,355 feeds flops. The feeds of the bank read
 capture registers cannot differ, because at the first core pulse those

@@ -446,3 +446,60 @@ figure.
      -
      -
      - Every new check fails on its fault (record: checks-2)
+   * - views-2
+     - c1ad012
+     - ``make capture views`` on release-3's final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - All 13 hand-off items and the manifest are built, the west pins agree
+       with the LEF, and the pulse report passes on the RTL and on the
+       controller cells with SDF at SS and FF
+   * - ci-5
+     - ca52670
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - Fails the early sign-off's crossings item on the shift-mode false path
+       from ``scan_en`` into the controllers, which 174e663 replaces (16 min
+       6 s)
+   * - verify-1
+     - 174e663
+     - global routing, from a clean checkout
+     - +5.1
+     - 0
+     - +3.0
+     - 0
+     -
+     - 60.6
+     - Every database from synthesis to global routing is byte-identical to
+       release-5's (record: release-5)
+   * - lock-4
+     - 51f0a12
+     - lock check
+     -
+     -
+     -
+     -
+     -
+     -
+     - The limits, with the die_area_um2 goal, match the locked copy in the
+       project's own checkout
+   * - release-5
+     - c1ad012 to 51f0a12
+     - first ECO step, routing the whole layout again
+     - +16.2 before the ECO
+     - 0
+     - −2.0 before the ECO
+     - 0
+     - 0 after detailed routing
+     - 60.6 at global route
+     - The ECO route stops on DRT-1231 at scan inputs twice and routes the
+       whole layout again from its guides (record: release-5)
