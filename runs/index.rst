@@ -494,12 +494,24 @@ figure.
        project's own checkout
    * - release-5
      - c1ad012 to 51f0a12
-     - first ECO step, routing the whole layout again
-     - +16.2 before the ECO
+     - first ECO step; stopped in the second
+     - +14.3 after the first ECO step
      - 0
-     - −2.0 before the ECO
+     - +1.0 after the first ECO step
      - 0
-     - 0 after detailed routing
+     - 0 after detailed routing, 363 after the first ECO step
      - 60.6 at global route
-     - The ECO route stops on DRT-1231 at scan inputs twice and routes the
-       whole layout again from its guides (record: release-5)
+     - The ECO route stops on DRT-1231 at scan inputs twice, and the whole
+       route in the same session keeps 363 violations, so each try needs a
+       session of its own (record: release-5)
+   * - ci-6
+     - 51f0a12
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 20 min 44 s,
+       beside release-5's detailed routing

@@ -1,5 +1,5 @@
-release-5: clean make signoff of the closure changes (in progress)
-==================================================================
+release-5: clean make signoff of the closure changes, stopped after the first ECO step
+======================================================================================
 
 ``make grt`` from a clean checkout of c1ad012, then ``make signoff`` in the
 same clone, split only so that this run's detailed router would not share
@@ -105,4 +105,31 @@ cells cannot help here. The 50 changed cells are 44 hold buffers and six
 buffers that repair_design added for slew. From 51f0a12 the second ECO step goes to the
 whole route at the first such stop.
 
-RESULT_SECTION
+Result of the first ECO step
+----------------------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15014.
+   [INFO DRT-0199]   Number of violations = 2255.
+   [INFO DRT-0199]   Number of violations = 1501.
+   [INFO DRT-0199]   Number of violations = 410.
+   [INFO DRT-0199]   Number of violations = 368.
+   [INFO DRT-0199]   Number of violations = 363.
+   [INFO DRT-0267] cpu time = 07:13:25, elapsed time = 01:00:24, memory = 22553.39 (MB), peak = 25242.22 (MB)
+   eco after: 0 slew and 0 capacitance misses, setup WNS 14.3 ps, hold WNS 1.0 ps
+
+The whole route reached 363 violations in its fifth pass and then ran 59
+more passes of no measurable time without changing the count (258 metal
+spacing, 60 shorts, 24 end-of-line keep-outs, 10 rechecks, 8 cut spacing and
+3 end-of-line spacing). The count equals the one that the second try had
+reached before its stop, so the router most likely kept the earlier tries'
+state inside the session, where destroying the database's wires does not
+reach it. This is a reading of the log, not a tested cause. Timing after the
+step is met (setup +14.3 ps, hold +1.0 ps) and every slew and capacitance
+miss is mended, but the layout is not clean, so the run was stopped in the
+second ECO step, 2 h 55 min after it started, and no sign-off ran.
+
+The next change is to run each detailed route of the ECO steps in a session
+of its own, as the extraction already is, so that a retry starts from the
+database alone.

@@ -16,9 +16,9 @@ to the 6,115 core registers behind clock gates. release-3's own shift reports co
 core registers, and sign-off's shift checks read the same constraints. Both are fixed (5cee6e2, 174e663). Under the corrected shift constraints, release-3's layout
 misses the output hold budget at `ring_out_data[10]` by 2.9 ps at FF (a timing run on its database, not a
 sign-off run), which the second ECO step repairs. The clean `make signoff` of the fixed design (release-5)
-started from a clean checkout and built every stage to the routed layout with 0 violations and no
-overflow. Its first ECO step's incremental route stopped on DRT-1231 at scan inputs, and it was routing the
-whole layout again from the guides when this commit was made, so no sign-off figure of the fixed design
+built every stage to the routed layout with 0 violations and no overflow, but its first ECO step's
+incremental route stopped on DRT-1231 at scan inputs, and the retries inside the same session ended with
+363 routing violations, so the run was stopped before sign-off. No sign-off figure of the fixed design
 exists yet. Figures below name their run and commit; where release-3's layout is measured under the
 corrected constraints, the row says so.
 
@@ -29,9 +29,9 @@ names its run (records in `runs/`) and the commit whose files it read.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | release-3: +16.1 ps (func and capture at SS); release-5: +5.1 ps at global routing, +16.2 ps on the routed layout before the ECO | release-3, f174c9a; release-5, 51f0a12 |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | release-3: +16.1 ps (func and capture at SS); release-5: +5.1 ps at global routing, +16.2 ps routed, +14.3 ps after the first ECO step (363 routing violations left) | release-3, f174c9a; release-5, 51f0a12 |
 | setup, shift | scan_clk 10 ns, 300 ps uncertainty | release-3: +204.4 ps; +204.4 ps on release-3's layout under the corrected constraints | release-3, f174c9a; 174e663 |
-| hold | at SS and FF, 8 ps uncertainty | release-3: +2.0 ps, but under the corrected shift constraints −2.9 ps at `ring_out_data[10]` (FF); release-5: −2.0 ps on the routed layout before the ECO | release-3, f174c9a; release-5, 51f0a12 |
+| hold | at SS and FF, 8 ps uncertainty | release-3: +2.0 ps, but under the corrected shift constraints −2.9 ps at `ring_out_data[10]` (FF); release-5: −2.0 ps routed, +1.0 ps after the first ECO step (flow constraints) | release-3, f174c9a; release-5, 51f0a12 |
 | insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | release-3: link 243 and core 284 ps (func), link 286 and core 318 ps (shift, all 10,602 core registers); release-5 after the clock trees: 268, 297, 312 and 333 ps | release-3, f174c9a; release-5, 51f0a12 |
 | clock skew, late arrival | under 80 ps, each fast domain and mode | release-3: link 29.7 ps, core 53.6 ps (every mode, all core registers); release-5 after the clock trees: 50.4 and 60.3 ps | release-3, f174c9a; release-5, 51f0a12 |
 | outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement | release-5, 51f0a12 |
@@ -46,9 +46,9 @@ names its run (records in `runs/`) and the commit whose files it read.
 | scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9% | release-5, 51f0a12 |
 | capture masks | every bit that the pulse order changes is masked | 623 bits differ between the three orders over 256 loads, all on the list of 1,937 | capture-1 on release-3's layout, ad460a2 |
 | controller pulses | two full-width pulses at every trigger phase, no runt | 100 phases at 1000 ps and 95 at 941 ps pass on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | views-2 on release-3's layout, c1ad012 |
-| beat rate | one beat per link cycle | 100% | bench-3, 836156b; ci-5 |
-| verdict latency | within 20 core cycles | 16.06 | bench-3, 836156b; ci-5 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (99.4% and 98.1% by the design's own bench alone) | release-3, f174c9a; ci-5, ca52670 |
+| beat rate | one beat per link cycle | 100% | bench-3, 836156b; ci-6, 51f0a12 |
+| verdict latency | within 20 core cycles | 16.06 | bench-3, 836156b; ci-6, 51f0a12 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (99.4% and 98.1% by the design's own bench alone) | release-3, f174c9a; ci-6, 51f0a12 |
 | mutants | killed by the bench | 100% of all and 90.0% of control; 83.3% of all by the design's own bench alone, against the release bar of 85% | bench-5, ad460a2 |
 
 ## Closed and open
@@ -68,10 +68,10 @@ Closed in the code, and checked on release-3's layout or in release-5 so far:
 
 Open, each in `signoff/pending` or below:
 
-* The clean `make signoff` at the closing commit has not finished (release-5, above). Until one does, the
-  block is not signed off and release 1.0 is not declared.
-* The ECO steps' incremental detailed route stops on DRT-1231 at scan inputs and falls back to routing the
-  whole layout again from its guides, which takes about as long as the first detailed route.
+* No clean `make signoff` of the fixed design has passed (release-5, above). Until one does, the block is not
+  signed off and release 1.0 is not declared, and `signoff run signoff/rbc.toml --release` has not been run.
+* The ECO steps' incremental detailed route stops on DRT-1231 at scan inputs that the repair did not touch,
+  and retrying in the same session leaves routing violations. Each try must run in a session of its own.
 * Mutant 100 survives, and mutant 93 survives in sign-off's own run; the design's own bench alone catches
   83.3% of all mutants, under the release bar of 85% (`signoff/pending`, mutant_survivors).
 * `runs/signoff.csv` still holds signoff-2's figures. It is to be written with `--record` from the clean run.
