@@ -36,7 +36,7 @@ $(B)/5_route.odb: $(B)/5_route.stamp
 
 # slew and capacitance repair against the extracted routed layout
 $(B)/5_2_eco.stamp: $(B)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
 
 $(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
 	$(call run,5_2_eco,$(BACKEND) flow/eco.tcl)
@@ -45,7 +45,7 @@ $(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
 
 # hold under the shift mode's port budgets, and slew that the first step left
 $(B)/5_3_eco.stamp: $(B)/5_2_eco.odb FORCE
-	$(call stamp,$< flow/eco_shift.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+	$(call stamp,$< flow/eco_shift.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
 
 $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	$(call run,5_3_eco,$(BACKEND) flow/eco_shift.tcl)

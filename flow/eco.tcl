@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/rbc_lib.tcl
+source flow/eco_route.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set extraction_rules $platform/rcx_patterns.rules
@@ -109,61 +110,13 @@ if {$misses > 0} {
   puts [format "eco: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $nets]]
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
-  # A pin left without an access point stops the router (DRT-1231), also at a cell that the repair did not
-  # touch. The router names the pin in this stage's log. Its cell is moved by legalization with a site of room
-  # on each side, every wire on it is destroyed, and the route runs again on the guides that it has. Should
-  # that fail, every wire is destroyed and the whole layout is routed again from its guides.
-  set_thread_count $threads
-  set attempts 0
-  while {[catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1} message]} {
-    incr attempts
-    if {![string match *DRT-1231* $message] || $attempts > 2} { error $message }
-    set log [open $build_dir/5_2_eco.log]
-    set text [read $log]
-    close $log
-    set stuck {}
-    foreach {line name} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
-      set inst [[block] findInst $name]
-      if {$inst ne "NULL" && $inst ni $stuck} { lappend stuck $inst }
-    }
-    if {$attempts >= 2 || [llength $stuck] == 0} {
-      set count 0
-      foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr count
-        }
-      }
-      puts "eco: no access point, the wires of all $count nets destroyed and routed again from the guides"
-      continue
-    }
-    foreach inst [[block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-    foreach inst $stuck { $inst setPlacementStatus PLACED }
-    set_placement_padding -instances [get_cells [lmap inst $stuck { $inst getName }]] -left 1 -right 1
-    detailed_placement
-    foreach inst [[block] getInsts] {
-      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    foreach inst $stuck {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      }
-    }
-    puts "eco: no access point at [join [lmap inst $stuck { $inst getName }] {, }], moved and routed again"
-  }
-  check_placement -verbose
-  global_connect
-
+  # detailed routing in a session of its own, which also checks the placement, connects the supplies,
+  # checks antennas and writes the database
+  eco_detailed_route 5_2_eco $build_dir/5_2_eco.odb.tmp
+} else {
+  puts "antennas: [check_antennas -report_file $report_dir/5_2_eco_antennas.txt] nets"
+  write_db $build_dir/5_2_eco.odb.tmp
 }
-puts "antennas: [check_antennas -report_file $report_dir/5_2_eco_antennas.txt] nets"
-write_db $build_dir/5_2_eco.odb.tmp
 
 # the repaired layout, extracted again
 if {$misses > 0} {

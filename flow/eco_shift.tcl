@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/rbc_lib.tcl
+source flow/eco_route.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set extraction_rules $platform/rcx_patterns.rules
@@ -158,32 +159,13 @@ if {$misses > 0} {
   puts [format "eco: %d cells added or resized, %d nets routed again" [llength $changed] [dict size $nets]]
   global_route -end_incremental -congestion_report_file $report_dir/${to}_congestion.rpt
 
-  # A pin left without an access point stops the router (DRT-1231), also at a cell that the repair did not
-  # touch. In release-5's first step, moving the named cell and destroying its wires let the route pass that
-  # pin and stop at another scan input, so here every wire is destroyed at the first such stop and the whole
-  # layout is routed again from its guides.
-  set_thread_count $threads
-  set attempts 0
-  while {[catch {detailed_route -output_drc $report_dir/${to}_drc.rpt -verbose 1} message]} {
-    incr attempts
-    if {![string match *DRT-1231* $message] || $attempts > 1} { error $message }
-    set count 0
-    foreach net [[block] getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
-    }
-    puts "eco: no access point, the wires of all $count nets destroyed and routed again from the guides"
-  }
-  check_placement -verbose
-  global_connect
-
+  # detailed routing in a session of its own, which also checks the placement, connects the supplies,
+  # checks antennas and writes the database
+  eco_detailed_route $to $build_dir/$to.odb.tmp
+} else {
+  puts "antennas: [check_antennas -report_file $report_dir/${to}_antennas.txt] nets"
+  write_db $build_dir/$to.odb.tmp
 }
-puts "antennas: [check_antennas -report_file $report_dir/${to}_antennas.txt] nets"
-write_db $build_dir/$to.odb.tmp
 
 # the repaired layout, extracted again
 if {$misses > 0} {
