@@ -1,6 +1,10 @@
-# The detailed router's result depends on its thread count, so the back-end stages always run on eight.
+# The back-end stages' results depend on their thread count, so they always run on eight.
 BACKEND_THREADS := 8
 BACKEND := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
+# Detailed routing, in the route stage and in both ECO steps, runs alone on fourteen threads: each of its
+# passes takes about 12 minutes on eight (release-5), and no other stage runs beside it. Its result depends
+# on this count as well.
+ROUTE_THREADS := 14
 
 .PHONY: cts grt route eco final final-timing
 cts: $(B)/5_cts.odb
@@ -27,28 +31,28 @@ $(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
 	@grep -E "^(timing|utilization|Total +[0-9])" $(B)/5_1_grt.log | tail -n 4
 
 $(B)/5_route.stamp: $(B)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/route.tcl $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+	$(call stamp,$< flow/route.tcl $(SETTINGS),$(OPENROAD_VERSION) $(ROUTE_THREADS))
 
 $(B)/5_route.odb: $(B)/5_route.stamp
-	$(call run,5_route,ROUTE_STEP=detail $(BACKEND) flow/route.tcl)
+	$(call run,5_route,ROUTE_STEP=detail NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
 	@mv $@.tmp $@
 	@grep -E "^(antennas|\[INFO DRT-0199\])" $(B)/5_route.log | tail -n 2
 
 # slew and capacitance repair against the extracted routed layout
 $(B)/5_2_eco.stamp: $(B)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS) $(ROUTE_THREADS))
 
 $(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
-	$(call run,5_2_eco,$(BACKEND) flow/eco.tcl)
+	$(call run,5_2_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(BACKEND) flow/eco.tcl)
 	@mv $@.tmp $@
 	@grep -E "^(eco|timing|antennas|\[INFO DRT-0199\])" $(B)/5_2_eco.log
 
 # hold under the shift mode's port budgets, and slew that the first step left
 $(B)/5_3_eco.stamp: $(B)/5_2_eco.odb FORCE
-	$(call stamp,$< flow/eco_shift.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS))
+	$(call stamp,$< flow/eco_shift.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS) $(ROUTE_THREADS))
 
 $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
-	$(call run,5_3_eco,$(BACKEND) flow/eco_shift.tcl)
+	$(call run,5_3_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(BACKEND) flow/eco_shift.tcl)
 	@mv $@.tmp $@
 	@grep -E "^(eco|timing|antennas|\[INFO DRT-0199\])" $(B)/5_3_eco.log
 

@@ -6,7 +6,8 @@
 if {[info exists ::env(ECO_ROUTE)]} {
   source flow/settings.tcl
   lassign $::env(ECO_ROUTE) in out drc antennas
-  set_thread_count $threads
+  if {![info exists ::env(ROUTE_THREADS)]} { error "eco: ROUTE_THREADS is not set" }
+  set_thread_count $::env(ROUTE_THREADS)
   read_db $in
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $drc -verbose 1
@@ -18,12 +19,28 @@ if {[info exists ::env(ECO_ROUTE)]} {
 }
 
 # Detailed routing of an ECO step, each try in an OpenROAD session of its own (this file)
-# The router can stop with DRT-1231 (a pin without an access point) at pins of nets that the repair did not
-# touch. Retrying in the same session, after moving the cell or destroying every wire, left 363 routing
-# violations that sixty passes did not clear (release-5), so each try starts afresh from the database
-# written here. After a stop, the wires of every net on a named pin are destroyed as well (they are routed
-# again from their guides) and the route is tried again; at the third stop every signal wire is destroyed
-# and the whole layout is routed from its guides. The routed database is written to $out.
+# The router can stop with DRT-1231 (a pin without an access point) at a pin of a net that the repair did
+# not touch. In release-5's first step it stopped so at two scan inputs in turn (u_done_queue.memory[52][5]/SI,
+# 24 um from the nearest new cell, then u_checker.c4_data[380]/SI), and retrying in the same session, after
+# moving the cell or destroying every wire, left 363 routing violations that sixty passes did not clear.
+# So each try starts afresh, in a new session, from the database written here. The first try keeps every
+# wire that the repair did not touch. After a stop, the wires of the named pins' nets and of every scan
+# input's net are destroyed, and those nets are routed again from their guides. After a second stop every
+# signal wire is destroyed and the whole layout is routed from its guides. The routed database is written
+# to $out.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 proc eco_detailed_route {stage out} {
   set in $::build_dir/${stage}_route_in.odb
   set drc $::build_dir/reports/${stage}_drc.rpt
@@ -45,33 +62,28 @@ proc eco_detailed_route {stage out} {
     close $log
     set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
     if {[llength $pins] == 0} { error "eco: detailed route failed without DRT-1231 ($message), see $log_file" }
-    if {$attempt >= 4} { error "eco: detailed route stopped with DRT-1231 in $attempt tries, see $log_file" }
-    if {$attempt == 3} {
-      set count 0
-      foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr count
-        }
-      }
-      puts "eco: no access point after two tries, the wires of all $count signal nets destroyed"
+    if {$attempt >= 3} { error "eco: detailed route stopped with DRT-1231 in $attempt tries, see $log_file" }
+    if {$attempt == 2} {
+      set count [destroy_wires [[block] getNets]]
+      puts "eco: no access point at the second try, the wires of all $count signal nets destroyed"
       continue
     }
     set named {}
+    set nets {}
     foreach {line pin} $pins {
       set split [string last / $pin]
       set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} { error "eco: no instance for the pin $pin named in $log_file" }
       set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
       if {$iterm eq "NULL"} { error "eco: no pin $pin named in $log_file" }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      lappend named "$pin ([$net getName])"
+      lappend nets [$iterm getNet]
+      lappend named $pin
     }
-    puts "eco: no access point at [join $named {, }]; these nets' wires destroyed, routed again"
+    foreach inst [[block] getInsts] {
+      set iterm [$inst findITerm SI]
+      if {$iterm ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    set count [destroy_wires $nets]
+    puts "eco: no access point at [join $named {, }]; the wires of $count nets destroyed, these and every scan input's"
   }
 }
