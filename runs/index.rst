@@ -515,3 +515,26 @@ figure.
      - 56.8
      - ``.ci/run`` passes on a fresh clone with an empty HOME in 20 min 44 s,
        beside release-5's detailed routing
+   * - eco-2
+     - b58e0ca, on release-5's routed database
+     - first ECO step, three detailed-route tries stopped
+     - (+16.2 before the step)
+     - 0
+     - (−2.0 before the step)
+     - (0)
+     - 157 when the third try stopped
+     - (60.6 at global route)
+     - Each try in a fresh session passes the pin that stopped the one
+       before and stops at another flop's scan input, so every scan input's
+       net is routed again after a first stop (dc1e744) (record: eco-2)
+   * - release-6
+     - b58e0ca
+     - global routing, from a clean checkout
+     - +5.1
+     - 0
+     - +3.0
+     - 0
+     -
+     - 60.6
+     - Stopped after global routing, since eco-2 showed that b58e0ca's ECO
+       route would stop again; its figures equal release-5's

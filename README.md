@@ -111,8 +111,9 @@ scripts/negative_checks.sh                               # each of the project's
 ```
 
 `make` keeps each stage's database in `build/flow` and redoes a stage when the content of its inputs changes.
-The stages to placement are pinned to four threads (`NUM_THREADS`) and the back-end stages to eight
-(`BACKEND_THREADS`), at which they repeat exactly.
+The stages to placement are pinned to four threads (`NUM_THREADS`), the back-end stages to eight
+(`BACKEND_THREADS`) and detailed routing, in the route stage and in both ECO steps, to fourteen
+(`ROUTE_THREADS`), at which they repeat exactly.
 
 ## Documents
 
