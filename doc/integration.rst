@@ -285,8 +285,8 @@ cross flop and one cross flop for a feeds flop. Position 0 is the flop next
 to ``scan_out``, so its bit is on the pin in the first unload cycle, before
 the first ``scan_clk`` edge, and the bit at position p follows after p
 edges. Positions depend on the stitching, so the list is generated again for
-every layout. On the layout of run release-3 the list masks 1,937 of the
-13,429 scan flops (run capture-1).
+every layout. On the final layout of run release-7 the list masks 1,937 of
+the 13,429 scan flops, as it did on release-3's layout (run capture-1).
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +333,10 @@ periods of ``clk_link`` and ``clk_core`` around the rising edge of
 ``test_trigger``, and ``clk_ring`` receives the same two pulses ahead of
 the trigger in every order. The check passes only if every unloaded bit
 that differs between two orders is on the list and some listed bits do
-differ. On that layout 623 bits differ, every one of them listed.
-They include 45 of the 46 link cross flops and 518 of the 536 core cross
-flops, but only 60 of the 1,355 feeds flops. The feeds of the bank read
+differ. On release-7's layout 561 bits differ, every one of them listed.
+They include 44 of the 46 link cross flops and 461 of the 536 core cross
+flops, but only 56 of the 1,355 feeds flops (release-3's layout: 623 bits,
+45, 518 and 60). The feeds of the bank read
 capture registers cannot differ, because at the first core pulse those
 registers take the read started in the last shift cycle. They are masked
 all the same, since a test tool that does not model the register files

@@ -538,3 +538,16 @@ figure.
      - 60.6
      - Stopped after global routing, since eco-2 showed that b58e0ca's ECO
        route would stop again; its figures equal release-5's
+   * - release-7
+     - dc1e744
+     - sign-off, from a clean checkout (``make signoff``)
+     - +15.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 60.6
+     - SIGNOFF PASS at rbc with the die_area_um2 goal met, and every own
+       script passing: release 1.0. The first ECO route stopped on
+       DRT-1231 and the second, with every scan input's net routed again,
+       was clean (2 h 43 min; record: release-7)

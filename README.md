@@ -4,81 +4,93 @@ Roskilde-RBC (`rbc`) is the split-completion reassembly checker for one x8 link 
 It collects the partial completions of up to 64 outstanding reads in eight register-file banks, checks each
 completed read against data regenerated from its address and seed, logs failures, and returns every tag to
 the request generator with a verdict. It is an ASAP7 block with four clocks (`clk_link` at 1.0 GHz, `clk_core`
-at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,500
+at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 50,600
 placed cells, closed in three modes (func, shift, capture).
 
-![final layout by unit, run release-5](runs/release-5.png)
+![final layout by unit, run release-7](runs/release-7.png)
 
-The block is not signed off at the current commit, and release 1.0 is not declared. The last run that ended
-**SIGNOFF PASS** is release-3 (f174c9a). The closure work found two faults that it did not see: the west-edge
-pins were not in the order that the integration notes give, and in the shift mode the timer gave no clock
-to the 6,115 core registers behind clock gates. release-3's own shift reports covered 4,487 of the 10,602
-core registers, and sign-off's shift checks read the same constraints. Both are fixed (5cee6e2, 174e663). Under the corrected shift constraints, release-3's layout
-misses the output hold budget at `ring_out_data[10]` by 2.9 ps at FF (a timing run on its database, not a
-sign-off run), which the second ECO step repairs. The clean `make signoff` of the fixed design (release-5)
-built every stage to the routed layout with 0 violations and no overflow, but its first ECO step's
-incremental route stopped on DRT-1231 at scan inputs, and the retries inside the same session ended with
-363 routing violations, so the run was stopped before sign-off. No sign-off figure of the fixed design
-exists yet. Figures below name their run and commit; where release-3's layout is measured under the
-corrected constraints, the row says so.
+**Release 1.0 is commit dc1e744.** `make signoff` from a clean checkout of dc1e744, with `build/` empty
+(run release-7, 2 h 43 min), ended **SIGNOFF PASS** at rbc with the die_area_um2 goal met, and every one of
+the project's own scripts passed (`make signoff: PASS`). The commits after dc1e744 change only the
+README, the run records, the integration notes, the wording of the open row in `signoff/pending`, and
+`runs/signoff.csv`, which `--record` rewrote from this build; no stage of the flow reads any of them.
+`signoff run signoff/rbc.toml --release` on the same build ended **SIGNOFF FAIL** on one check: the design's
+own bench alone catches 25 of the 30 drawn mutants (83.3%), under the release bar of 85%; every other check
+passed (run release-7, listed below). The picture shows the final layout (stage `6_final`, no fill) with the
+cells coloured by unit; the congestion map at global routing is `runs/release-7-congestion.png`.
 
 ## Targets and measured results
 
-Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherwise. Each
-names its run (records in `runs/`) and the commit whose files it read.
+Every figure below is from run release-7 at dc1e744 (record `runs/release-7.rst`) unless the row names
+another run. Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says
+otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | release-3: +16.1 ps (func and capture at SS); release-5: +5.1 ps at global routing, +16.2 ps routed, +14.3 ps after the first ECO step (363 routing violations left) | release-3, f174c9a; release-5, 51f0a12 |
-| setup, shift | scan_clk 10 ns, 300 ps uncertainty | release-3: +204.4 ps; +204.4 ps on release-3's layout under the corrected constraints | release-3, f174c9a; 174e663 |
-| hold | at SS and FF, 8 ps uncertainty | release-3: +2.0 ps, but under the corrected shift constraints −2.9 ps at `ring_out_data[10]` (FF); release-5: −2.0 ps routed, +1.0 ps after the first ECO step (flow constraints) | release-3, f174c9a; release-5, 51f0a12 |
-| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | release-3: link 243 and core 284 ps (func), link 286 and core 318 ps (shift, all 10,602 core registers); release-5 after the clock trees: 268, 297, 312 and 333 ps | release-3, f174c9a; release-5, 51f0a12 |
-| clock skew, late arrival | under 80 ps, each fast domain and mode | release-3: link 29.7 ps, core 53.6 ps (every mode, all core registers); release-5 after the clock trees: 50.4 and 60.3 ps | release-3, f174c9a; release-5, 51f0a12 |
-| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement | release-5, 51f0a12 |
-| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; the floorplan check fails on a swapped pair | release-5, 51f0a12; checks-2 |
-| global routing | no overflow | 0 on every layer, 0.48% of gcells over 90%, 60.6% utilization | release-5, 51f0a12 |
-| detailed routing | no violation, no antenna | 0 and 0 before the ECO steps | release-5, 51f0a12 |
-| SLVT share | at most 35% of cells | 2.1% (1,077 of 51,555) | release-3, f174c9a |
-| cells | about 48,000 placed | 45,137 placed, 51,555 routed in release-3 (44,813 synthesized), LOG_DEPTH 5 | release-5; release-3 |
-| static IR drop | under 3% per rail | 1.77% (12.4 mV) at 96.9 mW, fed at the bump pads | release-3, f174c9a |
-| slew | Liberty's limits | worst 312.0 ps against 320 ps (FF) | release-3, f174c9a |
-| clock slew | 60 ps at TT | worst 28.2 ps | release-3, f174c9a |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9% | release-5, 51f0a12 |
-| capture masks | every bit that the pulse order changes is masked | 623 bits differ between the three orders over 256 loads, all on the list of 1,937 | capture-1 on release-3's layout, ad460a2 |
-| controller pulses | two full-width pulses at every trigger phase, no runt | 100 phases at 1000 ps and 95 at 941 ps pass on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | views-2 on release-3's layout, c1ad012 |
-| beat rate | one beat per link cycle | 100% | bench-3, 836156b; ci-6, 51f0a12 |
-| verdict latency | within 20 core cycles | 16.06 | bench-3, 836156b; ci-6, 51f0a12 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (99.4% and 98.1% by the design's own bench alone) | release-3, f174c9a; ci-6, 51f0a12 |
-| mutants | killed by the bench | 100% of all and 90.0% of control; 83.3% of all by the design's own bench alone, against the release bar of 85% | bench-5, ad460a2 |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +15.8 ps (func and capture, SS); +305.5 ps at FF | release-7, dc1e744 |
+| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +232.2 ps (SS) | release-7, dc1e744 |
+| hold | at SS and FF, 8 ps uncertainty | +1.5 ps (FF, every mode), +9.4 ps at TT, +20.7 ps at SS | release-7, dc1e744 |
+| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 246.8 and core 284.3 ps (func, capture), link 291.8 and core 319.0 ps (shift) | release-7, dc1e744 |
+| clock skew, late arrival | under 80 ps, each fast domain and mode | link 45.7 ps, core 63.0 ps (every mode) | release-7, dc1e744 |
+| port skew | sign-off's port budgets | core 24.8 ps (at most 47.1), link 20.7 ps (at most 50) at SS; shift 91.0 ps (at most 500) | release-7, dc1e744 |
+| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement | release-7, dc1e744 |
+| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-7, dc1e744; checks-2 |
+| global routing | no overflow | 0 on every layer, 0.48% of gcells over 90%, 60.6% utilization | release-7, dc1e744 |
+| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-7, dc1e744 |
+| DRC, LVS | the kit's deck | 0 judged violations (44 of 216 windows, as sign-off samples them); LVS passes | release-7, dc1e744 |
+| SLVT share | at most 35% of cells | 2.1% (1,083 of 50,610) | release-7, dc1e744 |
+| cells | about 48,000 placed | 50,610 placed and routed (44,803 synthesized), LOG_DEPTH 5 | release-7, dc1e744 |
+| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 96.9 mW, fed at the bump pads | release-7, dc1e744 |
+| slew | Liberty's limits | worst 282.0 ps against 320 ps (FF) | release-7, dc1e744 |
+| clock slew | 60 ps at TT | worst 31.2 ps | release-7, dc1e744 |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-7, dc1e744 |
+| capture masks | every bit that the pulse order changes is masked | 561 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-7, dc1e744 |
+| controller pulses | two full-width pulses at every trigger phase, no runt | 100 phases at 1000 ps and 95 at 941 ps pass on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-7, dc1e744 |
+| beat rate | one beat per link cycle | 100% | release-7, dc1e744 |
+| verdict latency | within 20 core cycles | 16.06 | release-7, dc1e744 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (99.4% and 98.1% by the design's own bench alone) | release-7, dc1e744 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 100% of all and 90.0% of control; 83.3% of all by the design's own bench alone, against the release bar of 85% | release-7, dc1e744 |
+| hand-off views | every item, with a manifest | 13 of 13 items, views check passing | release-7, dc1e744 |
 
 ## Closed and open
 
-Closed in the code, and checked on release-3's layout or in release-5 so far:
+Closed, each shown by release-7:
 
-* The locked limits hold the outline goal, and the lock check passes in the project's checkout (run lock-4).
+* The locked limits hold the outline goal; the goal is met (20,103 um2), and the lock check passes in the
+  project's own checkout (run lock-4; in a clone outside the project's folder it has nothing to compare).
 * The west-edge order is fixed in the floorplan script, held by the floorplan check, written as a hand-off
   view from the final database and compared with the LEF by the views step.
 * The capture masks are traced from the final netlist and checked by a capture simulation in three pulse
-  orders (`make capture`, part of `make signoff`). No pattern generation is run in the project, so no
-  pattern set has applied them.
-* Mutants 3 and 18 are caught by new runs, mutant 93 is proved equivalent at the checker's ports.
-* Insertion and skew are judged at the late arrival with the derate.
-* `make views` builds all 13 hand-off items with a manifest, and `make pictures` draws the layout by unit
-  and the congestion at global routing.
+  orders. No pattern generation is run in the project, so no pattern set has applied them.
+* Mutants 3 and 18 are caught by runs of their own, and mutant 93 is proved equivalent at the checker's
+  ports (smtbmc with Z3).
+* Insertion and skew are judged at the late arrival with the derate, in every fast domain and mode.
+* In shift, scan_en is held at every load of its buffer tree except the clock gates' SE pins, so every
+  core register has its clock in the shift reports.
+* The ECO steps route in a session of their own; after a DRT-1231 stop at a scan input, every scan input's
+  net is routed again, which routed clean in release-7 (run eco-2 showed the earlier retries failing).
+* `make views` builds all 13 hand-off items with a manifest, and `runs/signoff.csv` holds release-7's
+  figures (`--record`).
 
-Open, each in `signoff/pending` or below:
+Open:
 
-* No clean `make signoff` of the fixed design has passed (release-5, above). Until one does, the block is not
-  signed off and release 1.0 is not declared, and `signoff run signoff/rbc.toml --release` has not been run.
-* The ECO steps' incremental detailed route stops on DRT-1231 at scan inputs that the repair did not touch,
-  and retrying in the same session leaves routing violations. Each try must run in a session of its own.
-* Mutant 100 survives, and mutant 93 survives in sign-off's own run; the design's own bench alone catches
-  83.3% of all mutants, under the release bar of 85% (`signoff/pending`, mutant_survivors).
-* `runs/signoff.csv` still holds signoff-2's figures. It is to be written with `--record` from the clean run.
-* The register files have a typical view only, so the SS and FF figures through them, and the Liberty views
-  at SS and FF, are estimates.
+* `signoff run signoff/rbc.toml --release` fails its mutants check: at a release only the design's own bench
+  counts, and it misses mutants 3 (REISSUE bit 22, which needs 2^22 requests), 18 (a failure-log clock
+  gate's clock inverted) and the test-mode mutants 11, 13 and 15, which the extra benches catch (25 of 30,
+  83.3%, against 85%). Sign-off also runs the own bench on the netlists with scan_en and test_mode held
+  low (`[[inserted]]`), so a test-mode run added to it would fail there as the configuration stands; this
+  is a reading of the configuration, not a tried change (`signoff/pending`, mutant_survivors).
+* Mutant 100 survives every bench, and mutant 93 survives in sign-off's run (the project's own proof shows
+  it equivalent at the checker's ports, which sign-off does not count); 90.0% of the control mutants are
+  caught, against the bar of 70% (`signoff/pending`, mutant_survivors).
+* Hold margins are small: +1.5 ps at FF in every mode, between two failure-log entry registers.
+* The register files have a typical view only, so the SS and FF figures through them, the power and IR
+  drop through them, and the Liberty views at SS and FF, are estimates.
 * DRC runs the deck on 44 of the die's 216 windows, as sign-off samples them, and the register files are
   black boxes in DRC and LVS.
+* The ECO route's first try stops with DRT-1231 at a scan input that the repair did not touch
+  (u_done_queue.memory[52][5]/SI in every run since release-4). The cause inside the router is not known;
+  the second try, with every scan input's net routed again, passes.
 
 ## Tools
 
