@@ -37,7 +37,7 @@ otherwise.
 | west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-7, dc1e744; checks-2 |
 | global routing | no overflow | 0 on every layer, 0.48% of gcells over 90%, 60.6% utilization | release-7, dc1e744 |
 | detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-7, dc1e744 |
-| DRC, LVS | the kit's deck | 0 judged violations (44 of 216 windows, as sign-off samples them); LVS passes | release-7, dc1e744 |
+| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-7, dc1e744 |
 | SLVT share | at most 35% of cells | 2.1% (1,083 of 50,610) | release-7, dc1e744 |
 | cells | about 48,000 placed | 50,610 placed and routed (44,803 synthesized), LOG_DEPTH 5 | release-7, dc1e744 |
 | static IR drop | under 3% per rail | 1.78% (12.5 mV) at 96.9 mW, fed at the bump pads | release-7, dc1e744 |
