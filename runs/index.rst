@@ -551,3 +551,24 @@ figure.
        script passing: release 1.0. The first ECO route stopped on
        DRT-1231 and the second, with every scan input's net routed again,
        was clean (2 h 43 min; record: release-7)
+   * - lock-5
+     - 38b7cd4
+     - lock check
+     -
+     -
+     -
+     -
+     -
+     -
+     - LOCK PASS in the project's own checkout after release 1.0
+   * - ci-7
+     - 38b7cd4
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 11 min
+       28 s, with no other run on the machine
