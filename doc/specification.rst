@@ -1022,7 +1022,12 @@ clocks that depends on the run.
    * - ``test=reset_all,seed=3``
      - all resets together and each alone at the minimum length from a
        random start state, stepped across each cycle of a transfer between
-       clocks
+       clocks. Then capture: entry by the test protocol with twelve tags
+       issued, a link reset across 22 triggers at random phases of both
+       fast clocks (two drain returns and two credits per trigger, no output
+       change between triggers), ring frames passed on ``clk_ring`` pulses
+       alone, LINK_RESETS read over the ring in capture, and the return to
+       mission mode through all three resets with traffic resuming
 
 The tag life cycle and the merge pipeline are also model-checked in Murphi
 (``make model``), as described in the document Protocol models. The

@@ -27,10 +27,10 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; their data inputs select on scan_en, which the RTL's registers do not have"
 
 [[extra_bench]]
 top = "rbc_test_tb"

@@ -76,6 +76,9 @@ module rbc_tb;
   real ring_phase = 0.0;
   real watchdog_ns = 400000.0;
   bit core_hold = 0;
+  // capture mode: the agents leave the ports to the capture case, and clk_ring is held low between its pulses
+  bit agents_off = 0;
+  bit ring_hold = 0;
 
   rbc_scoreboard bench;
   rbc_ref model;
@@ -1213,6 +1216,314 @@ module rbc_tb;
     bench.auto_left = 0;
     drain(20000.0, "reset_all");
     check_all("reset_all", 0);
+
+    run_capture_case("capture");
+    check_all("after capture", 0);
+  endtask
+
+  // capture mode (specification, section Scan and test; integration notes, section Test protocol)
+
+  localparam real CAPTURE_WINDOW_NS = 22.0;
+  localparam int KIND_RETURN = 0;
+  localparam int KIND_READY = 1;
+  localparam int KIND_CREDIT = 2;
+  localparam int KIND_RING = 3;
+
+  // output changes, seen at every edge of the free-running fast clocks, with the trigger window they fall in
+  typedef struct {
+    real at;
+    int window;
+    int kind;
+    longint edge_index;
+    logic [48:0] value;
+  } change_t;
+
+  change_t changes [$];
+  bit watching = 0;
+  int window = -1;
+  longint core_edges = 0;
+  longint link_edges = 0;
+  logic [7:0] return_last;
+  logic ready_last;
+  logic credit_last;
+  logic [48:0] ring_last;
+
+  function automatic void note(int kind, logic [48:0] value, longint edge_index);
+    change_t change;
+    change.at = $realtime;
+    change.window = window;
+    change.kind = kind;
+    change.edge_index = edge_index;
+    change.value = value;
+    changes.push_back(change);
+  endfunction
+
+  task automatic core_monitor();
+    forever begin
+      logic [7:0] return_now;
+      @(posedge clk_core);
+      core_edges++;
+      #(core_delta);
+      return_now = {ret_valid, ret_error, ret_tag};
+      if (watching && return_now !== return_last) note(KIND_RETURN, 49'(return_now), core_edges);
+      if (watching && req_ready !== ready_last) note(KIND_READY, 49'(req_ready), core_edges);
+      return_last = return_now;
+      ready_last = req_ready;
+    end
+  endtask
+
+  task automatic link_monitor();
+    forever begin
+      logic [48:0] ring_now;
+      @(posedge clk_link);
+      link_edges++;
+      #(link_delta);
+      ring_now = {ring_out_valid, ring_out_data};
+      if (watching && cpl_credit !== credit_last) note(KIND_CREDIT, 49'(cpl_credit), link_edges);
+      if (watching && ring_now !== ring_last) note(KIND_RING, ring_now, link_edges);
+      credit_last = cpl_credit;
+      ring_last = ring_now;
+    end
+  endtask
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_RETURN: return "ret_valid, ret_tag or ret_error";
+      KIND_READY: return "req_ready";
+      KIND_CREDIT: return "cpl_credit";
+      default: return "ring_out_valid or ring_out_data";
+    endcase
+  endfunction
+
+  // no output may move outside a trigger window or a ring pulse
+  function automatic void check_no_stray_change(string where);
+    foreach (changes[i])
+      if (changes[i].window < 0) begin
+        bench.fail($sformatf("%s: %s changed at %0.3f ns with no clock pulse due", where, kind_name(changes[i].kind),
+                             changes[i].at));
+        return;
+      end
+  endfunction
+
+  // window numbers: triggers from 1, ring pulses from 1001. Each trigger rises at a random phase of both
+  // fast clocks, and the next one follows 20 to 25 ns after its fall.
+  task automatic trigger(int index);
+    #($urandom_range(999) / 1000.0 * link_period);
+    window = index;
+    test_trigger = 1;
+    #(CAPTURE_WINDOW_NS);
+    window = -1;
+    test_trigger = 0;
+    #(20.0 + $urandom_range(5000) / 1000.0);
+  endtask
+
+  task automatic ring_pulse(int index);
+    window = 1000 + index;
+    clk_ring = 1;
+    #(2.0);
+    window = -1;
+    #(ring_period / 2.0 - 2.0);
+    clk_ring = 0;
+    #(ring_period / 2.0);
+  endtask
+
+  // a frame that this node passes on, and the frame that it sends on
+  function automatic logic [47:0] passing_frame();
+    int hop = $urandom_range(3);
+    return frame_of($urandom_range(1), 9'($urandom()), random_word(), hop, hop == 0 ? 1'b1 : 1'($urandom()));
+  endfunction
+
+  function automatic logic [47:0] passed_on(logic [47:0] frame);
+    frame[45:44] = frame[45:44] - 2'd1;
+    return frame;
+  endfunction
+
+  // A ring request to this node in capture: the core needs about eight pulses between the node's first
+  // and second ring pulse to carry out the access and turn its acknowledge, so six triggers go between them.
+  task automatic capture_read(logic [8:0] address, string name, output logic [31:0] data);
+    logic [47:0] frame = frame_of(0, address, random_word(), 0, 0);
+    ring_in_valid = 1;
+    ring_in_data = frame;
+    ring_pulse(1);
+    ring_in_valid = 0;
+    ring_in_data = {16'($urandom()), random_word()};
+    for (int k = 1; k <= 6; k++) trigger(k);
+    for (int pulse = 2; pulse <= 4; pulse++) ring_pulse(pulse);
+    data = ring_out_data[31:0];
+    if (ring_out_valid !== 1'b1) bench.fail($sformatf("%s: no ring answer in capture", name));
+    else if (ring_out_data[42] !== 1'b1 || ring_out_data[43] !== 1'b0 || ring_out_data[47:44] !== frame[47:44]
+             || ring_out_data[41:32] !== frame[41:32])
+      bench.fail($sformatf("%s: ring answer 0x%012h to request 0x%012h in capture", name, ring_out_data, frame));
+  endtask
+
+  // Mission to capture and back, with idle tags left issued: a link reset in capture strands them, and each
+  // trigger must give the core two returns of the drain and, once the reset has ended, the link two
+  // credits; no output may move between triggers. The ring node then passes frames on clk_ring pulses
+  // alone, and LINK_RESETS, read over the ring in capture, counts the stranded tags. Leaving test mode
+  // with all three resets returns the block to mission mode, where traffic must resume.
+  task automatic run_capture_case(string where);
+    logic [31:0] link_resets;
+    logic [31:0] data;
+    int tags [$];
+    int release_after = 10;
+    int triggers = 22;
+    int returns [int];
+    longint return_edge [int];
+    int first_window = 0;
+    int last_window = 0;
+    int credit_rise = 0;
+    int credit_fall = 0;
+    int credit_changes = 0;
+    int ready_fall = 0;
+    int ready_rise = 0;
+    logic [47:0] sent [int];
+
+    // mission mode: an epoch longer than the case, a count to start from, twelve idle tags
+    bench.auto_left = 0;
+    drain(20000.0, where);
+    set_configuration(random_key(), TIMEOUT_RESET);
+    ring_read(REG_LINK_RESETS, link_resets);
+    for (int i = 0; i < 12; i++) begin
+      longint accepted;
+      int tag = 2 * i + $urandom_range(1);
+      tags.push_back(tag);
+      issue(bench.random_request(tag, 1, 32), accepted);
+    end
+    core_cycles(4);
+
+    // step 1: the agents leave the ports; the ring reset for its minimum length with clk_ring running, then
+    // clk_ring stopped low, then test_mode, and 20 ns for the controllers to stop the fast clocks
+    @(posedge clk_ring);
+    #(ring_delta);
+    agents_off = 1;
+    cpl_valid = 0;
+    req_valid = 0;
+    ring_in_valid = 0;
+    rst_ring_n = 0;
+    #(RESET_MIN_NS);
+    ring_hold = 1;
+    #(ring_period + 1.0);
+    if (clk_ring !== 1'b0) bench.fail($sformatf("%s: clk_ring not stopped low", where));
+    test_mode = 1;
+    #(20.0);
+
+    changes.delete();
+    watching = 1;
+    #(40.0);
+    rst_link_n = 0;
+    #(10.0);
+    for (int k = 1; k <= triggers; k++) begin
+      if (k == release_after + 1) rst_link_n = 1;
+      trigger(k);
+    end
+    #(100.0);
+    watching = 0;
+    check_no_stray_change(where);
+
+    for (int k = 1; k <= triggers; k++) returns[k] = 0;
+    foreach (changes[i]) begin
+      change_t change = changes[i];
+      if (change.window < 1) continue;
+      case (change.kind)
+        KIND_RETURN: if (change.value[7]) begin
+          int tag = int'(change.value[5:0]);
+          int found[$] = tags.find_first_index(t) with (t == tag);
+          if (found.size() == 0) bench.fail($sformatf("%s: tag %0d returned, not issued or returned before", where, tag));
+          else tags.delete(found[0]);
+          if (change.value[6] !== 1'b1)
+            bench.fail($sformatf("%s: tag %0d returned without ret_error after the link reset", where, tag));
+          if (returns[change.window] == 1 && change.edge_index != return_edge[change.window] + 1)
+            bench.fail($sformatf("%s: returns in window %0d lie %0d core edges apart, expected 1", where, change.window,
+                                 change.edge_index - return_edge[change.window]));
+          returns[change.window]++;
+          return_edge[change.window] = change.edge_index;
+          if (first_window == 0) first_window = change.window;
+          last_window = change.window;
+        end
+        KIND_CREDIT: begin
+          credit_changes++;
+          if (change.value[0] && credit_rise == 0) credit_rise = change.window;
+          if (!change.value[0] && credit_rise != 0 && credit_fall == 0) credit_fall = change.window;
+        end
+        KIND_READY: begin
+          if (!change.value[0] && ready_fall == 0) ready_fall = change.window;
+          if (change.value[0] && ready_fall != 0 && ready_rise == 0) ready_rise = change.window;
+        end
+        default: bench.fail($sformatf("%s: ring output moved in window %0d with clk_ring held low", where, change.window));
+      endcase
+    end
+    $display("%s: returns in windows %0d to %0d, credits from window %0d to %0d, req_ready fell in window %0d and rose in %0d",
+             where, first_window, last_window, credit_rise, credit_fall, ready_fall, ready_rise);
+    if (tags.size() != 0) bench.fail($sformatf("%s: %0d issued tags not returned after the link reset", where, tags.size()));
+    for (int k = 1; k <= triggers; k++) begin
+      if (returns[k] > 2) bench.fail($sformatf("%s: %0d returns in window %0d, at most two pulses expected", where, returns[k], k));
+      if (k > first_window && k < last_window && returns[k] != 2)
+        bench.fail($sformatf("%s: %0d returns in window %0d in mid-drain, two expected", where, returns[k], k));
+    end
+    if (ready_fall == 0 || ready_fall > 2)
+      bench.fail($sformatf("%s: req_ready fell in window %0d after the link reset, expected by window 2", where, ready_fall));
+    if (ready_rise <= release_after || ready_rise > release_after + 4)
+      bench.fail($sformatf("%s: req_ready rose in window %0d, the link reset ended after window %0d", where, ready_rise,
+                           release_after));
+    if (credit_rise <= release_after || credit_rise > release_after + 2)
+      bench.fail($sformatf("%s: first credit in window %0d, expected within two windows of the reset's end after window %0d",
+                           where, credit_rise, release_after));
+    if (credit_fall - credit_rise != 8 || credit_changes != 2)
+      bench.fail($sformatf("%s: credits from window %0d to %0d with %0d changes, expected 16 pulses in 8 windows", where,
+                           credit_rise, credit_fall, credit_changes));
+
+    // the ring domain captures on clk_ring pulses, four pulses from ring_in to the next node
+    changes.delete();
+    watching = 1;
+    rst_ring_n = 1;
+    #(30.0);
+    for (int pulse = 1; pulse <= 14; pulse++) begin
+      logic [48:0] want = '0;
+      if (pulse >= 4 && pulse != 8) sent[pulse] = passing_frame();
+      ring_in_valid = sent.exists(pulse);
+      ring_in_data = sent.exists(pulse) ? sent[pulse] : {16'($urandom()), random_word()};
+      ring_pulse(pulse);
+      if (sent.exists(pulse - 3)) want = {1'b1, passed_on(sent[pulse - 3])};
+      if (ring_out_valid !== want[48] || (want[48] && ring_out_data !== want[47:0]))
+        bench.fail($sformatf("%s: after ring pulse %0d ring_out is %0b 0x%012h, expected %0b 0x%012h", where, pulse,
+                             ring_out_valid, ring_out_data, want[48], want[47:0]));
+    end
+    ring_in_valid = 0;
+    #(100.0);
+    watching = 0;
+    check_no_stray_change({where, " ring"});
+    foreach (changes[i])
+      if (changes[i].kind != KIND_RING) begin
+        bench.fail($sformatf("%s ring: %s moved on a clk_ring pulse", where, kind_name(changes[i].kind)));
+        break;
+      end
+
+    // the stranded tags in the core's count, read over the ring in capture
+    capture_read(REG_LINK_RESETS, {where, ": LINK_RESETS"}, data);
+    if (data !== link_resets + 32'd12)
+      bench.fail($sformatf("%s: LINK_RESETS reads %0d in capture, expected %0d", where, data, link_resets + 32'd12));
+
+    // step 6: scan_en low, all three resets, test_mode low; then the resets for their minimum length with
+    // every clock running, and mission traffic
+    scan_en = 0;
+    #(5.0);
+    rst_link_n = 0;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    #(5.0);
+    test_mode = 0;
+    #(20.0);
+    @(posedge clk_link);
+    #(link_delta);
+    ring_hold = 0;
+    agents_off = 0;
+    apply_reset(1, 1, 1, RESET_MIN_NS);
+    bench.background(16, 16, 16, 30);
+    ring_reset_burst(KEY_RESET[31:0], {where, ": after test mode"});
+    bench.ring_expect(REG_TIMEOUT, TIMEOUT_RESET, {where, ": TIMEOUT after test mode"});
+    recover_check({where, ": after test mode"});
+    bench.auto_left = 0;
+    drain(20000.0, where);
   endtask
 
   // clocks and agents
@@ -1244,23 +1555,26 @@ module rbc_tb;
           #(ring_period / 2.0);
           clk_ring = 0;
           #(ring_period / 2.0);
+          while (ring_hold) #(1.0);
         end
       end
       forever begin
         @(posedge clk_link);
         #(link_delta);
-        link_step();
+        if (!agents_off) link_step();
       end
       forever begin
         @(posedge clk_core);
         #(core_delta);
-        core_step();
+        if (!agents_off) core_step();
       end
       forever begin
         @(posedge clk_ring);
         #(ring_delta);
-        ring_step();
+        if (!agents_off) ring_step();
       end
+      core_monitor();
+      link_monitor();
     join_none
   endtask
 
