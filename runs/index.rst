@@ -572,3 +572,27 @@ figure.
      - 56.8
      - ``.ci/run`` passes on a fresh clone with an empty HOME in 11 min
        28 s, with no other run on the machine
+   * - bench-6
+     - 0aa56cc
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - A capture case in ``test=reset_all,seed=3`` catches mutants 11, 13
+       and 15; the design's own bench catches 93.3% of all mutants and
+       90.0% of control (record: bench-6)
+   * - gate-1
+     - 0aa56cc
+     - gate-level simulation, equivalence, RTL comparison
+     -
+     -
+     -
+     -
+     -
+     -
+     - On release-7's layout, all pass with ``test_mode`` held and with it
+       free, and the capture case passes on both netlists; ``test_mode`` is
+       no longer held (record: gate-1)
