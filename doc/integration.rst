@@ -357,8 +357,9 @@ Hand-off
 session of its own, and writes ``MANIFEST`` beside them with the source and
 checksum of each file. ``make signoff`` builds them from a clean checkout
 together with the whole flow. The step fails when the LEF and the pin order
-view disagree on a west pin, when the pulse report fails, or when the
-capture mask list is missing.
+view disagree on a west pin, when the pulse report fails, when the
+capture mask list is missing, or when a register lies more than 23 um from a
+spare cluster of its domain.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +402,11 @@ capture mask list is missing.
    * - capture masks
      - ``rbc_capture_masks.txt``
      - section Capture masks above
+   * - spare cells
+     - ``rbc_spares.txt``
+     - every spare cell with its instance, cell, clock domain, floorplan
+       region and location, as placed by the specification's section Spare
+       cells (from release 1.1)
 
 The register files have a typical view only, which stands at every corner.
 Every figure that passes through them is therefore an estimate at SS and FF:

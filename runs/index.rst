@@ -596,3 +596,38 @@ figure.
      - On release-7's layout, all pass with ``test_mode`` held and with it
        free, and the capture case passes on both netlists; ``test_mode`` is
        no longer held (record: gate-1)
+   * - release-8
+     - 0aa56cc
+     - sign-off, release bars
+     - +15.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 60.6
+     - SIGNOFF PASS at rbc with the lock compared and every own script
+       passing, and SIGNOFF PASS with ``--release``: release 1.0.1. Every
+       database equals release-7's (2 h 46 min; record: release-8)
+   * - repeat-1
+     - 0aa56cc
+     - clock trees
+     - (release-8)
+     -
+     -
+     -
+     -
+     -
+     - Stage hashes of release-7, release-8 and another machine: the clock
+       tree stage is the first to differ between machines, and repeats
+       here with the C library's FMA and AVX2 paths masked (record: repeat-1)
+   * - spares-1
+     - 0aa56cc and the working tree
+     - placement
+     - +15.0
+     - 0
+     -
+     - 0
+     -
+     - 57.7
+     - 63 spare clusters, 1.67% of the cell area, on release-7's global
+       placement; early sign-off passes (record: spares-1)
