@@ -14,13 +14,14 @@ YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan scan global place reports timing ir check-floorplan ci-flow model signoff clean-flow FORCE
+.PHONY: all synth floorplan scan global spares place reports timing ir check-floorplan ci-flow model signoff clean-flow FORCE
 all: place reports timing
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 scan: $(B)/3_scan.odb
 global: $(B)/4_1_global.odb
+spares: $(B)/4_2_spares.odb
 place: $(B)/4_place.odb
 
 # A stage runs again when the content of its inputs changes, not their dates: each stamp holds the hashes of
@@ -68,7 +69,16 @@ $(B)/4_1_global.odb: $(B)/4_1_global.stamp
 	@mv $@.tmp $@
 	@grep -E "^(controllers|chain|chains|utilization)" $(B)/4_1_global.log
 
-$(B)/4_place.stamp: $(B)/4_1_global.odb FORCE
+# spare cell clusters for metal-only fixes
+$(B)/4_2_spares.stamp: $(B)/4_1_global.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(SETTINGS),$(OPENROAD_VERSION) $(NUM_THREADS))
+
+$(B)/4_2_spares.odb: $(B)/4_2_spares.stamp
+	$(call run,4_2_spares,$(OPENROAD) flow/spares.tcl)
+	@mv $@.tmp $@
+	@grep -E "^(spares|utilization)" $(B)/4_2_spares.log | tail -n 5
+
+$(B)/4_place.stamp: $(B)/4_2_spares.odb FORCE
 	$(call stamp,$< flow/place.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(NUM_THREADS))
 
 $(B)/4_place.odb: $(B)/4_place.stamp

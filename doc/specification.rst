@@ -79,7 +79,7 @@ Resets
 There is one active-low reset pin per functional domain: ``rst_link_n``,
 ``rst_core_n`` and ``rst_ring_n``. Each pin is sampled by a two-flop
 synchronizer in its own domain, and the output is used as a synchronous
-reset. No flop in the design has an asynchronous reset. The fast domains
+reset. No flop in the design has an asynchronous reset (the spare flops' set and reset pins are tied inactive, section Spare cells). The fast domains
 also synchronize the resets of the other domains, because each must react
 to them:
 
@@ -539,6 +539,115 @@ Both clock controllers are placed near the centre of their sinks, and the
 macros need 50 ps of hold at their inputs. This is met by clocking them
 about 35 ps (at SS) earlier than the bank write registers, which is inside
 the skew limit, rather than by hold buffers in the channel.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed so that a functional fix found after the base layers
+are made needs new metal and via masks only. They stand in clusters, and each
+cluster serves one clock domain. Every cluster holds the cells below, in the
+flavour and drive that the design uses most for each function. The flop with
+set and reset is not used by the design, so it takes the smallest drive of
+the design's main flavour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Function
+     - Cell
+     - Count
+     - Area (um2)
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 4
+     - 0.175
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 0.350
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - 0.292
+   * - AO22 (2-input multiplexer)
+     - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - 0.262
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.160
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 0.146
+   * - flip-flop with set and reset
+     - ``DFFASRHQNx1_ASAP7_75t_L``
+     - 2
+     - 0.758
+   * - tie low, tie high
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - 0.087
+
+A cluster thus holds 19 cells in 2.23 um2. Every gate input and flop data
+input is tied to the cluster's own tie-low cell, the flops' SETN and RESETN
+to its tie-high cell, and every output is left open. The flops are clocked
+by their domain's root clock, so they are sinks of its tree in every mode and
+a fix can use them without touching the tree. The gates and tie cells are
+dont_touch, so that no repair or tie fanout repair takes them. The flops are
+not, because the clock tree builder stops on a dont_touch register. The
+flops' asynchronous pins stay tied inactive unless a fix uses them.
+
+Every register must have a cluster of its own domain within 20 um
+(Manhattan distance) of it. The sites are chosen after global placement by a
+greedy cover of each domain's registers. The first site of a domain is at
+the register nearest its controller (the ring node for the ring domain), and
+each further site is at the register farthest from the sites so far, until
+none is farther than the reach. The reach sets the number of clusters. On
+release 1.0's global placement it gives the figures below, and 20 um puts the
+set in the middle of the range of 1% to 2% of the standard cell area
+(8,402.7 um2 at that stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Reach
+     - Link
+     - Core
+     - Ring
+     - Share of cell area
+   * - 15 um
+     - 24
+     - 64
+     - 3
+     - 2.42%
+   * - 20 um
+     - 19
+     - 42
+     - 2
+     - 1.67%
+   * - 25 um
+     - 13
+     - 30
+     - 1
+     - 1.17%
+   * - 30 um
+     - 9
+     - 21
+     - 1
+     - 0.82%
+
+At a reach of 20 um the 63 clusters (1,197 cells, 140.5 um2) fall 10 in the
+west strip, 6 in the bank interface channel, 26 in the east region and 21 in
+the south band. The spares raise the utilization after global placement from
+56.8% to 57.5%. The flow stage ``4_2_spares`` inserts them and fails if a
+region gets no cluster. The hand-off list ``rbc_spares.txt`` gives each
+spare's instance, cell, domain, region and location on the final layout, and
+the views step fails if a register lies more than 23 um from a cluster of its
+domain there, which allows 3 um for legalization and repair.
 
 Power grid
 ----------

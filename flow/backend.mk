@@ -40,7 +40,7 @@ $(B)/5_route.odb: $(B)/5_route.stamp
 
 # slew and capacitance repair against the extracted routed layout
 $(B)/5_2_eco.stamp: $(B)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS) $(ROUTE_THREADS))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/heal_splits.py flow/wire_diff.py $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS) $(ROUTE_THREADS))
 
 $(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
 	$(call run,5_2_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(BACKEND) flow/eco.tcl)
@@ -49,7 +49,7 @@ $(B)/5_2_eco.odb: $(B)/5_2_eco.stamp
 
 # hold under the shift mode's port budgets, and slew that the first step left
 $(B)/5_3_eco.stamp: $(B)/5_2_eco.odb FORCE
-	$(call stamp,$< flow/eco_shift.tcl flow/eco_route.tcl $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS) $(ROUTE_THREADS))
+	$(call stamp,$< flow/eco_shift.tcl flow/eco_route.tcl flow/heal_splits.py flow/wire_diff.py $(SDC_FILES) $(SETTINGS),$(OPENROAD_VERSION) $(BACKEND_THREADS) $(ROUTE_THREADS))
 
 $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	$(call run,5_3_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(BACKEND) flow/eco_shift.tcl)
@@ -97,6 +97,8 @@ views: $(B)/6_final.odb $(CAPTURE_MASK_STEP)
 	@rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR)
 	$(call run,views_lef,VIEW=lef $(BACKEND) flow/views.tcl)
+	$(call run,views_spares,VIEW=spares $(BACKEND) flow/views.tcl)
+	@grep -E "^views: " $(B)/views_spares.log
 	@for mode in func shift capture; do \
 	  VIEW=sdc MODE=$$mode $(BACKEND) flow/views.tcl > $(B)/views_sdc_$$mode.log 2>&1 || { tail -n 20 $(B)/views_sdc_$$mode.log; exit 1; }; \
 	done

@@ -112,7 +112,7 @@ if {$misses > 0} {
 
   # detailed routing in a session of its own, which also checks the placement, connects the supplies,
   # checks antennas and writes the database
-  eco_detailed_route 5_2_eco $build_dir/5_2_eco.odb.tmp
+  eco_detailed_route 5_2_eco $build_dir/5_route.odb $build_dir/5_2_eco.odb.tmp
 } else {
   puts "antennas: [check_antennas -report_file $report_dir/5_2_eco_antennas.txt] nets"
   write_db $build_dir/5_2_eco.odb.tmp

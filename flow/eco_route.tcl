@@ -19,15 +19,14 @@ if {[info exists ::env(ECO_ROUTE)]} {
 }
 
 # Detailed routing of an ECO step, each try in an OpenROAD session of its own (this file)
-# The router can stop with DRT-1231 (a pin without an access point) at a pin of a net that the repair did
-# not touch. In release-5's first step it stopped so at two scan inputs in turn (u_done_queue.memory[52][5]/SI,
-# 24 um from the nearest new cell, then u_checker.c4_data[380]/SI), and retrying in the same session, after
-# moving the cell or destroying every wire, left 363 routing violations that sixty passes did not clear.
-# So each try starts afresh, in a new session, from the database written here. The first try keeps every
-# wire that the repair did not touch. After a stop, the wires of the named pins' nets and of every scan
-# input's net are destroyed, and those nets are routed again from their guides. After a second stop every
-# signal wire is destroyed and the whole layout is routed from its guides. The routed database is written
-# to $out.
+# The router stopped with DRT-1231 (a pin without an access point) at scan inputs that no repair touched
+# (u_done_queue.memory[52][5]/SI in every run from release-4 to release-8). The route stage had left those
+# nets' wires split at a tile boundary over the pin, which the router reads back as a connection that its
+# tile cannot reach (flow/heal_splits.py), so the splits are merged before every try. Each try starts in a
+# new session from the database written here and keeps every wire that the step did not destroy. The
+# recovery is kept as a fallback and reported: after a stop, the wires of the named pins' nets and of every
+# scan input's net are destroyed, and after a second stop every signal wire. The routed database is written
+# to $out, and the nets whose wiring differs from the step's input $before are counted.
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -41,13 +40,14 @@ proc destroy_wires {nets} {
   return $count
 }
 
-proc eco_detailed_route {stage out} {
+proc eco_detailed_route {stage before out} {
   set in $::build_dir/${stage}_route_in.odb
   set drc $::build_dir/reports/${stage}_drc.rpt
   set antennas $::build_dir/reports/${stage}_antennas.txt
   for {set attempt 1} {1} {incr attempt} {
     set log_file $::build_dir/${stage}_route_$attempt.log
     write_db $in
+    exec openroad -python -no_init flow/heal_splits.py $in $in -all >@ stdout 2>@ stderr
     file delete $out
     puts "eco: detailed route, try $attempt, in a session of its own: $log_file"
     set ::env(ECO_ROUTE) [list $in $out $drc $antennas]
@@ -55,6 +55,13 @@ proc eco_detailed_route {stage out} {
     unset ::env(ECO_ROUTE)
     if {!$failed && [file exists $out]} {
       file delete $in
+      set diff [exec openroad -python -no_init flow/wire_diff.py $before $out -list 2>@ stderr]
+      set list_file $::build_dir/reports/${stage}_rewired.txt
+      set list [open $list_file w]
+      puts $list $diff
+      close $list
+      puts "eco: try $attempt routed; against [file tail $before]: [lindex [split $diff \n] 0] ($list_file)"
+      if {$attempt > 1} { puts "eco: FALLBACK used, the route needed $attempt tries and nets that the step did not change were routed again" }
       return
     }
     set log [open $log_file]

@@ -161,7 +161,7 @@ if {$misses > 0} {
 
   # detailed routing in a session of its own, which also checks the placement, connects the supplies,
   # checks antennas and writes the database
-  eco_detailed_route $to $build_dir/$to.odb.tmp
+  eco_detailed_route $to $build_dir/$from.odb $build_dir/$to.odb.tmp
 } else {
   puts "antennas: [check_antennas -report_file $report_dir/${to}_antennas.txt] nets"
   write_db $build_dir/$to.odb.tmp

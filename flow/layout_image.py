@@ -17,6 +17,7 @@ CELL_GROUPS = [
     ("test", 0xd9302a, "clock controllers and scan"),
     ("clock", 0x111111, "clock tree buffers"),
     ("tie", 0x9a9a9a, "tie cells"),
+    ("spare", 0xfff200, "spare cells"),
     ("other", 0xff00ff, "unassigned"),
 ]
 

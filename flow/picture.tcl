@@ -31,7 +31,9 @@ foreach inst [[block] getInsts] {
   set name [$inst getName]
   set id [$inst getId]
   set unit [lindex [split $name .] 0]
-  if {[string match clkbuf_* $name]} {
+  if {[string match spare_* $name]} {
+    dict set group $id spare
+  } elseif {[string match clkbuf_* $name]} {
     dict set group $id clock
   } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     dict set group $id tie

@@ -1,4 +1,4 @@
-set design_stage 4_1_global
+set design_stage 4_2_spares
 source flow/open.tcl
 read_sdc constraints/rbc_flow.sdc
 source $platform/setRC.tcl

@@ -46,11 +46,11 @@ proc clock_domain {inst} {
   return none
 }
 
-# registers of each domain, scan candidates only
+# registers of each domain, scan candidates only, so no spare flop
 proc domain_registers {} {
   set found [dict create link {} core {} ring {} controller {} none {}]
   foreach inst [[block] getInsts] {
-    if {![is_register $inst]} continue
+    if {![is_register $inst] || [string match spare_* [$inst getName]]} continue
     dict lappend found [clock_domain $inst] $inst
   }
   return $found

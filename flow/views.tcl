@@ -4,7 +4,7 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # Hand-off views of the final layout for chip integration, each written in a session of its own:
-# VIEW=lef writes the abstract and the west edge pin order; VIEW=sdc with MODE=func, shift or capture writes
+# VIEW=lef writes the abstract and the west edge pin order; VIEW=spares the spare cells; VIEW=sdc with MODE=func, shift or capture writes
 # that mode's constraints as the tool reads them, in one file; VIEW=liberty with CORNER=SS, TT or FF writes
 # the block's timing view at that corner in mission mode, since with several corners loaded a view can take
 # another corner's delays.
@@ -42,6 +42,66 @@ if {$view eq "lef"} {
   }
   close $out
   puts "views: $view_dir/${top}_west_pins.txt, $index pins"
+  exit
+}
+
+if {$view eq "spares"} {
+  # Each spare is listed with its domain and floorplan region. Every register must still have a cluster
+  # of its own domain within the reach of flow/spares.tcl plus 3 um, which legalization and repair may add.
+  set reach 23.0
+  set regions [floorplan_regions]
+  set clusters [dict create]
+  set out [open $view_dir/${top}_spares.txt w]
+  puts $out "# written by flow/views.tcl from $build_dir/6_final.odb"
+  puts $out "# instance cell domain region x_um y_um"
+  set count 0
+  set spares {}
+  foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { lappend spares [list [$inst getName] $inst] }
+  }
+  foreach pair [lsort -dictionary -index 0 $spares] {
+    lassign $pair name inst
+    if {![regexp {^spare_(link|core|ring)_(\d+)_} $name -> domain number]} { error "views: FAIL, spare $name has no domain in its name" }
+    lassign [centre $inst] x y
+    set region none
+    dict for {region_name box} $regions {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set region $region_name }
+    }
+    puts $out [format "%s %s %s %s %.3f %.3f" $name [[$inst getMaster] getName] $domain $region $x $y]
+    dict lappend clusters ${domain}_$number [list $x $y]
+    incr count
+  }
+  close $out
+  if {$count == 0} { error "views: FAIL, no spare cells in $build_dir/6_final.odb" }
+
+  set worst 0.0
+  set registers [domain_registers]
+  foreach domain {link core ring} {
+    set centres {}
+    dict for {cluster points} $clusters {
+      if {![string match ${domain}_* $cluster]} continue
+      set x 0.0
+      set y 0.0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      lappend centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+    if {![llength $centres]} { error "views: FAIL, no spare cluster of the $domain domain" }
+    foreach inst [dict get $registers $domain] {
+      lassign [centre $inst] x y
+      set nearest 1e9
+      foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+      }
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  puts [format "views: $view_dir/${top}_spares.txt, %d spare cells in %d clusters, every register within %.1f um of a cluster of its domain" \
+    $count [dict size $clusters] $worst]
+  if {$worst > $reach} { error [format "views: FAIL, a register lies %.1f um from the nearest spare cluster of its domain, over %.1f um" $worst $reach] }
   exit
 }
 
