@@ -60,7 +60,8 @@ proc eco_detailed_route {stage before out} {
       set list [open $list_file w]
       puts $list $diff
       close $list
-      puts "eco: try $attempt routed; against [file tail $before]: [lindex [split $diff \n] 0] ($list_file)"
+      if {![regexp -line {^wire diff: .*$} $diff summary]} { error "eco: no wire diff line from flow/wire_diff.py, see $list_file" }
+      puts "eco: try $attempt routed; against [file tail $before]: $summary ($list_file)"
       if {$attempt > 1} { puts "eco: FALLBACK used, the route needed $attempt tries and nets that the step did not change were routed again" }
       return
     }

@@ -631,3 +631,36 @@ figure.
      - 57.7
      - 63 spare clusters, 1.67% of the cell area, on release-7's global
        placement; early sign-off passes (record: spares-1)
+   * - ci-8
+     - d78bc81
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 57.5
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 19 min 54 s,
+       beside a detailed route, with the spare stage in the flow
+   * - lock-6
+     - d78bc81
+     - lock check
+     -
+     -
+     -
+     -
+     -
+     -
+     - LOCK PASS in the project's own checkout
+   * - eco-3
+     - d78bc81
+     - first ECO step
+     - +16.2
+     - 0
+     - +2.9
+     -
+     - 0
+     -
+     - With the route stage's split wire ends merged, the first ECO step
+       routes clean at its first try on release-8's database: 50 nets
+       added, 142 rewired (record: eco-3)

@@ -94,7 +94,8 @@ Open:
 * The first ECO step's route stops with DRT-1231 at u_done_queue.memory[52][5]/SI in every run since
   release-4, release-8 included, and release 1.0.1 recovers by routing every scan input's net again (13,395
   nets). The cause is a wire that the route stage stored split at a router tile boundary over the pin
-  (section Work towards release 1.1); the fix has not yet been through a release run.
+  (section Work towards release 1.1). The fix passed the first ECO step alone (run eco-3) and has not yet
+  been through a release run.
 * The stages differ between machines from the clock tree on (section Use); the cause is not known.
 
 ## Work towards release 1.1
@@ -113,7 +114,9 @@ The working tree after 0aa56cc adds, without a release run yet:
   boundary of the router's tiles, the second beginning with extension 0 on a pin of its own net. Read back
   by the ECO route, the tile beyond the split takes that end as a connection to the pin, finds none of the
   pin's access points inside itself and stops with DRT-1231 (at `_03205_`, which drives
-  u_done_queue.memory[52][5]/SI). On release-8's routed database the merge changed 13 nets and no metal.
+  u_done_queue.memory[52][5]/SI). On release-8's routed database the merge changed 13 nets and no metal,
+  and the first ECO step then routed clean at its first try, with 50 nets added and 142 rewired instead of
+  10,840 (run eco-3).
 * `scripts/gds_layers.py` writes a per-layer digest of a GDS and compares two GDS files layer by layer,
   failing on any base layer that differs.
 
