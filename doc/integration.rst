@@ -402,6 +402,11 @@ spare cluster of its domain.
    * - capture masks
      - ``rbc_capture_masks.txt``
      - section Capture masks above
+   * - GDS layer digest
+     - ``rbc_gds_layers.txt``
+     - for each GDS layer, its class (base or metal and via), its number of
+       flattened shapes and a SHA-256 of them, so that a metal-only fix can
+       show that the base layers are those released (from release 1.1)
    * - spare cells
      - ``rbc_spares.txt``
      - every spare cell with its instance, cell, clock domain, floorplan

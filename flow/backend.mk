@@ -109,6 +109,7 @@ views: $(B)/6_final.odb $(CAPTURE_MASK_STEP)
 	@cp $(B)/6_final.spef $(VIEW_DIR)/rbc.spef
 	@cp $(B)/6_final.gds $(VIEW_DIR)/rbc.gds
 	@status=0; \
+	$(PYTHON_EXE) scripts/gds_layers.py digest $(VIEW_DIR)/rbc.gds rbc $(VIEW_DIR)/rbc_gds_layers.txt || status=1; \
 	$(PYTHON_EXE) scripts/check_views.py pins $(VIEW_DIR)/rbc.lef $(VIEW_DIR)/rbc_west_pins.txt || status=1; \
 	echo "views_pulse: $(B)/views_pulse.log"; \
 	OCC_BUILD=$(OCC_DIR) scripts/occ_pulse.sh $(B)/6_final.v > $(B)/views_pulse.log 2>&1 || status=1; \

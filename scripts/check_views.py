@@ -161,6 +161,7 @@ def items(capture_masks):
                        "flow/views.tcl, write_timing_model"))
     listed.append(("west edge pin order", f"{TOP}_west_pins.txt", "6_final.odb", "-", "-",
                    "flow/views.tcl, compared with the LEF by scripts/check_views.py"))
+    listed.append(("GDS layer digest", f"{TOP}_gds_layers.txt", f"{TOP}.gds", "-", "-", "scripts/gds_layers.py digest"))
     listed.append(("spare cells", f"{TOP}_spares.txt", "6_final.odb", "-", "-", "flow/views.tcl, from flow/spares.tcl"))
     listed.append(("pulse report", f"{TOP}_pulse_report.txt", "rtl/ and 6_final.v, SDF of 6_final.odb and .spef",
                    "zero delay, SS, FF", "func, shift, capture", "scripts/occ_pulse.sh"))
