@@ -39,6 +39,11 @@ release-8's.
    * - ``flow/heal_splits.py``, ``flow/wire_diff.py``
      - a missing database; a net that does not exist
      - ``FAIL: no database ...``; ``FAIL: net no_such_net has no wire``
+   * - views manifest
+     - release-8's views with the layer digest added (1 min 56 s) and no
+       spare list, as a 1.0.1 layout has
+     - ``manifest: FAIL, rbc_spares.txt missing from ...``, ``14 of 15
+       items``
    * - views step, spare list
      - see spares-1
      - ``views: FAIL, no spare cells ...`` and ``views: FAIL, a register
