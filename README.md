@@ -118,7 +118,8 @@ The working tree after 0aa56cc adds, without a release run yet:
   and the first ECO step then routed clean at its first try, with 50 nets added and 142 rewired instead of
   10,840 (run eco-3).
 * `scripts/gds_layers.py` writes a per-layer digest of a GDS and compares two GDS files layer by layer,
-  failing on any base layer that differs.
+  failing on any base layer that differs (run checks-3). `make views` writes the final GDS's digest as a
+  hand-off item, so the views of release 1.1 will hold 15 items.
 
 ## Tools
 
@@ -133,7 +134,7 @@ is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 ```
 signoff run signoff/rbc.toml --only lock,design,bench   # the test command
 .ci/run                                                  # what CI runs: bench, coverage, mutants, flow to placement, early sign-off
-make place reports timing ir                             # the flow to placement, its reports and picture, and the IR drop run
+make place reports timing ir                             # the flow to placement (spare cells included), its reports and picture, and the IR drop run
 make cts grt route eco final final-timing                # clock trees, routing, the two ECO steps, fill, GDS, SPEF and per-mode timing
 make capture                                             # capture mask list from the final netlist and the capture simulation
 make views                                               # every hand-off item and its MANIFEST in build/flow/views
@@ -148,6 +149,7 @@ scripts/clock_tree_check.sh                              # insertion delay and s
 scripts/capture_masks.sh                                 # capture masks traced and checked by simulation
 tests/formal/mutants.sh                                  # the proof that mutant 93 is equivalent at the checker's ports
 scripts/negative_checks.sh                               # each of the project's own checks fed a fault that it must catch
+$PYTHON_EXE scripts/gds_layers.py compare A.gds B.gds rbc OUT --allow-metal   # base layers of two GDS files equal
 ```
 
 `make` keeps each stage's database in `build/flow` and redoes a stage when the content of its inputs changes.
