@@ -664,3 +664,15 @@ figure.
      - With the route stage's split wire ends merged, the first ECO step
        routes clean at its first try on release-8's database: 50 nets
        added, 142 rewired (record: eco-3)
+   * - spares-2
+     - d78bc81
+     - first ECO step
+     - +17.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 61.3
+     - spares-1 through the clock trees, routing (0 violations, 0
+       antennas) and the first ECO step, clean at its first try with 142
+       nets rewired; not signed off (record: spares-2)

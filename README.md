@@ -107,7 +107,10 @@ The working tree after 0aa56cc adds, without a release run yet:
   area. They raise the utilization after global placement from 56.8% to 57.5%, and to 57.7% after placement
   (57.0% without them), with no routing overflow estimated at placement (run spares-1, picture
   `runs/spares-1.png`, spares in yellow). `make views` writes their list (`rbc_spares.txt`) and checks their
-  reach on the final layout.
+  reach on the final layout. Taken through the clock trees and routing as a trial, the spare layout had no
+  global-route overflow (setup +4.4 ps, hold +3.0 ps there), routed with 0 violations and 0 antennas, and its
+  first ECO step routed clean at its first try with 47 nets added and 142 rewired (run spares-2). It has not
+  been signed off.
 * The ECO route merges the route stage's split wire ends before every try (`flow/heal_splits.py`), reports
   plainly when it falls back to the wide recovery, and counts the nets whose wiring differs after each step
   (`flow/wire_diff.py`). The route stage leaves some straight wires stored as two segments split at a
