@@ -18,3 +18,15 @@ module scan_model_icg (GCLK, ENA, SE, CLK);
   always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
 endmodule
+
+// Spare flop. Set wins over reset, as in the kit. Unlike the kit, the model does not set the flop when
+// set is released while reset is still asserted, so the testbench never asserts both at once.
+module scan_model_dffasrh (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= ~D;
+endmodule

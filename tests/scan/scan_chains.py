@@ -14,7 +14,7 @@ DOMAIN_ROOTS = {
     "\\u_ring_clock_mux.u_mux": "ring",
 }
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
-SEQUENTIAL_MODELS = {"SDFH": "scan_model_sdfh", "ICG": "scan_model_icg"}
+SEQUENTIAL_MODELS = {"SDFH": "scan_model_sdfh", "ICG": "scan_model_icg", "DFFASRHQN": "scan_model_dffasrh"}
 FLAVOR = re.compile(r"^(\w+_ASAP7_75t)_(L|SL|R)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
