@@ -143,3 +143,4 @@ clean-flow:
 FORCE:
 
 include flow/backend.mk
+include eco/eco.mk
