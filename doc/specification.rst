@@ -649,6 +649,51 @@ spare's instance, cell, domain, region and location on the final layout, and
 the views step fails if a register lies more than 23 um from a cluster of its
 domain there, which allows 3 um for legalization and repair.
 
+Metal fixes
+~~~~~~~~~~~
+
+A functional change after release is made on the released base layers. The
+RTL, the flow and the documents of the release stay as they are, so that
+the flow still rebuilds the released database. The RTL, reference model,
+testbench and interface specification change as a patch in ``eco/``, which
+``make eco-src`` applies to a copy in ``build/eco/src``. The patched RTL is
+synthesized as the release's was, and that netlist is the reference for
+equivalence. The layout change is a script on the release's final database
+that names each edit. It moves pins between nets and connects spare gates
+and tie cells, places nothing and removes nothing, destroys the wires of
+the nets that it touches, and routes those nets alone from new guides.
+Before the script runs, the rebuilt database's GDS is compared with the
+per-layer digest that the release committed, and the run stops with the
+list of layers that differ if a base layer is not as released. After it,
+the new GDS is compared the same way, and the metal and via layers that
+differ are the masks that change. The fix has its own sign-off
+configuration, with the same locked limits and a frozen table that keeps the
+ports, pins, pin order, outline, clock tree, placement and base layers of
+the release.
+
+Release 1.1.1 is the first such fix (ID revision 0x02, LOG_STATUS bit 4
+for a full log). It is made on release 1.1 by ``eco/metal_fix.tcl`` as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Change
+     - Edits
+   * - ID bits 15:8 from 0x01 to 0x02
+     - The ID bits that read 1 share one net, the decode of address 0x000
+       together with the inverted write flag, and every other bit's gate
+       reads the inverted write flag alone in that place. Bit 8's gate is
+       moved to the write flag and bit 9's gate to the decode. No cell is
+       used.
+   * - LOG_STATUS bit 4, log full
+     - Six gates of the core cluster nearest to the cells that they join,
+       and its tie-high cell, compute ``count_read == 5`` when the status
+       is read and no entry is, and pass bit 4 of the oldest entry
+       otherwise (two NOR2, two NAND2, an inverter and an AO22). The
+       status register's bit 4 takes the AO22's output.
+
 Power grid
 ----------
 

@@ -55,7 +55,7 @@ $(ECO_DIR)/base_check.txt: $(ECO_START) $(ECO_BASE_DIGEST)
 	@mv $@.tmp $@
 
 $(ECO_DIR)/eco_route.stamp: $(ECO_START) $(ECO_DIR)/base_check.txt FORCE
-	$(call stamp,$(ECO_START) eco/metal_fix.tcl flow/eco_route.tcl flow/wire_diff.py $(SETTINGS),$(OPENROAD_VERSION) $(ROUTE_THREADS))
+	$(call stamp,$(ECO_START) eco/metal_fix.tcl flow/eco_route.tcl flow/heal_splits.py flow/wire_diff.py $(SETTINGS),$(OPENROAD_VERSION) $(ROUTE_THREADS))
 
 # the edits, and the detailed route of the nets that they touch, alone on the routing threads
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.stamp
@@ -94,3 +94,14 @@ eco-views: $(ECO_DIR)/6_final.odb
 	status=$$?; cat $(ECO_VIEW_DIR)/rbc_mask_changes.txt; \
 	if [ $$status -ne 0 ]; then echo "eco-views: FAIL, a base layer differs from release 1.1's"; exit 1; fi
 	@ls $(ECO_VIEW_DIR)
+
+# sign-off of the fix: the command on its own configuration, then the project's scripts that read the layout
+.PHONY: signoff-eco
+signoff-eco: $(ECO_DIR)/6_final.odb eco-views
+	@status=0; \
+	signoff run signoff/rbc_eco.toml || status=1; \
+	SCAN_BUILD=$(ECO_DIR)/scan scripts/scan_shift.sh $(ECO_DIR)/6_final.odb || status=1; \
+	scripts/clock_tree_check.sh $(ECO_DIR)/reports || status=1; \
+	CHECK_DB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-eco: FAIL"; exit 1; fi; \
+	echo "make signoff-eco: PASS"

@@ -253,7 +253,8 @@ touch [[pin [find_inst ${best}_tie_low] L] getNet]
 
 # routing of the touched nets alone
 # Global routing gives guides to the nets without wires, and the detailed router keeps every other wire
-# in its first passes. Nothing is placed, so cells, fill and taps keep their places.
+# in its first passes. Nothing is placed, so cells, fill and taps keep their places. Split wire ends that
+# the router cannot read back are merged first, as in the flow's ECO steps.
 global_route -start_incremental
 set destroyed 0
 dict for {name net} $touched {
@@ -272,6 +273,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 set routed_in $build_dir/eco_route_in.odb
 set routed $build_dir/eco_routed.odb
 write_db $routed_in
+exec openroad -python -no_init flow/heal_splits.py $routed_in $routed_in -all >@ stdout 2>@ stderr
 file delete $routed
 set ::env(ECO_ROUTE) [list $routed_in $routed $report_dir/eco_drc.rpt $report_dir/eco_antennas.txt]
 puts "eco: detailed route in a session of its own: $build_dir/eco_route.log"
