@@ -4,11 +4,26 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set extraction_rules $platform/rcx_patterns.rules
 
-# The metal fix places nothing, so the routed database is the final one: no fill or tie step follows.
 open_corners eco_route
 set ::clock_tree_built 1
 read_sdc constraints/rbc_flow.sdc
 set_propagated_clock [all_clocks]
+
+# fill, in the gaps that it had in release 1.1
+set fillers {}
+foreach flavor {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }
+filler_placement $fillers
+check_placement -verbose
+global_connect
+set record [open $build_dir/eco_fill_count.txt]
+set start_count [string trim [read $record]]
+close $record
+set fill_count 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill_count }
+}
+if {$fill_count != $start_count} { error "eco: FAIL, $fill_count fill cells placed against $start_count in the start" }
+puts "eco: $fill_count fill cells, as in the start"
 
 # database, DEF and netlist, written before extraction drops the router's patches
 write_db $build_dir/6_final.odb.tmp

@@ -5,6 +5,19 @@ file mkdir $report_dir
 set start $::env(ECO_START)
 read_db $start
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# fill
+# The router reads the fill cells' M1 and M2 shapes as spacing violations that it cannot mend, and rips up
+# neighbours without end. The fill is taken out here and put back in the same gaps after the route
+# (eco/eco_final.tcl), since no cell moves.
+set fill_count 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill_count }
+}
+set record [open $build_dir/eco_fill_count.txt w]
+puts $record $fill_count
+close $record
+remove_fillers
 global_route -start_incremental
 
 # netlist queries
