@@ -676,3 +676,30 @@ figure.
      - spares-1 through the clock trees, routing (0 violations, 0
        antennas) and the first ECO step, clean at its first try with 142
        nets rewired; not signed off (record: spares-2)
+   * - release-9
+     - 491e181
+     - final layout, views
+     - +17.3
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 61.4
+     - Clean ``make signoff`` with the spares: every stage built in 2 h 8 min,
+       both ECO steps routed at their first try (92 and 188 nets destroyed,
+       142 and 179 rewired), then the capture step failed for want of a
+       spare flop model; with the model (73d3663) the capture masks and the
+       views (15 of 15 items) passed on the same build; sign-off not run
+       (record: release-9)
+   * - eco-4
+     - 42a5088
+     - metal fix, detailed route
+     -
+     -
+     -
+     -
+     - 76
+     - 61.4
+     - The 1.1.1 edits on release-9's final database (22 edits, 17 nets); the
+       route stalled on 76 M1 and M2 spacing violations at the fill, so the
+       fill is taken out and put back around the route (record: eco-4)
