@@ -65,3 +65,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the 17 nets that the edits touch, 6 of them new
+[[goal]]
+figure = "nets_rerouted"
+max = 17
