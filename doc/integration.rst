@@ -420,3 +420,34 @@ and the SS and FF slack of the paths that start or end at a register file.
 The pulse report's netlist runs take their delays from an SDF without the
 5% derate, and the simulator does no timing checks, which are left to static
 timing.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is a metal-only fix of release 1.1 (the specification's
+section Metal fixes). Two register values change, as the interface
+specification of 1.1.1 gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Register
+     - Release 1.1
+     - Release 1.1.1
+   * - ID (0x000)
+     - 0x5242_01nn
+     - 0x5242_02nn, bits 15:8 give the revision of the metal fix
+   * - LOG_STATUS (0x00B)
+     - bits 3:0 entries held
+     - bits 3:0 as before, bit 4 reads 1 while the log holds LOG_DEPTH
+       entries
+
+The ports, pins, outline, clock trees, cells and base layers are those of
+release 1.1, so the LEF, the SDC files and the pin order view of 1.1 stand.
+``make eco-views`` builds the fix's own items into ``build/eco/views``: the
+GDS, netlist and SPEF of the fixed layout, the list of edits and of the nets
+that they touch, and ``rbc_mask_changes.txt``, which compares the fixed GDS
+with release 1.1's per-layer digest layer by layer and names the metal and
+via layers that differ. The step fails if a base layer differs. The Liberty
+views of 1.1 are not written again for the fix.
