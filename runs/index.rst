@@ -703,3 +703,16 @@ figure.
      - The 1.1.1 edits on release-9's final database (22 edits, 17 nets); the
        route stalled on 76 M1 and M2 spacing violations at the fill, so the
        fill is taken out and put back around the route (record: eco-4)
+   * - ci-9
+     - 7efe265
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 57.5
+     - ``.ci/run`` passes on a fresh clone with an empty HOME in 23 min
+       (1,378 s) at low priority beside a detailed route, with the release
+       1.1.1 design and bench checks (14 of 14, 18 of 18) run beside the
+       flow
