@@ -7,9 +7,8 @@ read_db $start
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # fill
-# The router reads the fill cells' M1 and M2 shapes as spacing violations that it cannot mend, and rips up
-# neighbours without end. The fill is taken out here and put back in the same gaps after the route
-# (eco/eco_final.tcl), since no cell moves.
+# The flow's own ECO steps route before the fill is placed, so the fill is taken out here and put back in
+# the same gaps after the route (eco/eco_final.tcl). No cell moves, so the gaps are those of the start.
 set fill_count 0
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill_count }

@@ -29,10 +29,19 @@ spacing on M1 (34) and M2 (42):
    Metal Spacing       34     42
 
 The final database holds the fill (245,623 cells), which the flow's own ECO
-steps never route beside, and the router reads the fill cells' shapes as
-violations that it cannot mend, so it would rip up neighbouring nets pass
-after pass. The run was stopped in its third pass. Commit 90d1908 takes the
-fill out before the route and puts it back after it with the final stage's
-command. Tried without the route on the same database, the restored fill
-equals the start's in name, cell, place and orientation for all 245,623
-cells. The route itself has not been run again yet.
+steps never route beside, so the fill was taken for the cause. The run was
+stopped in its third pass, and commit 90d1908 takes the fill out before the
+route and puts it back after it with the final stage's command. Tried
+without the route on the same database, the restored fill equals the
+start's in name, cell, place and orientation for all 245,623 cells.
+
+That was not the cause. With the fill taken out (``make eco-views`` at
+96aa1c2 in release-9's clone, 23:54), the first pass again left 141
+violations with the same counts per rule and layer (34 M1 and 43 M2
+spacing, 15 M3 shorts among them), and its next pass was again a full pass
+over the die. That run was stopped at 00:10 so that its router would not
+run beside release-10's sign-off, and so was a route of two passes started
+to write the violations' places (``-output_drc``). Where the violations
+lie, and so their cause, is not known yet: the release 1.1.1 layout has not
+been routed, and none of its checks beyond the unrouted equivalence and
+frozen checks has run.

@@ -701,8 +701,9 @@ figure.
      - 76
      - 61.4
      - The 1.1.1 edits on release-9's final database (22 edits, 17 nets); the
-       route stalled on 76 M1 and M2 spacing violations at the fill, so the
-       fill is taken out and put back around the route (record: eco-4)
+       route stalled on 76 M1 and M2 spacing violations, with the fill in
+       place and again without it, so the fill was not the cause; their
+       places are not known yet (record: eco-4)
    * - ci-9
      - 7efe265
      - placement, early sign-off
