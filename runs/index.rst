@@ -717,3 +717,17 @@ figure.
        (1,378 s) at low priority beside a detailed route, with the release
        1.1.1 design and bench checks (14 of 14, 18 of 18) run beside the
        flow
+   * - release-10
+     - 73d3663
+     - sign-off
+     - +17.3
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 61.4
+     - Release 1.1 from a clean checkout: the same databases as release-9,
+       both ECO steps at their first try, 15 of 15 views; SIGNOFF FAIL with
+       28 checks passed and one hold item missed in shift at FF (-1.2 ps,
+       cpl_header[17] to beat_request_length[1]); the project's own scripts
+       pass (record: release-10)

@@ -4,69 +4,93 @@ Roskilde-RBC (`rbc`) is the split-completion reassembly checker for one x8 link 
 It collects the partial completions of up to 64 outstanding reads in eight register-file banks, checks each
 completed read against data regenerated from its address and seed, logs failures, and returns every tag to
 the request generator with a verdict. It is an ASAP7 block with four clocks (`clk_link` at 1.0 GHz, `clk_core`
-at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 50,600
+at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,900
 placed cells, closed in three modes (func, shift, capture).
 
-![final layout by unit, run release-7 (release-8 is the same database)](runs/release-7.png)
+![final layout by unit, spare cells in yellow, run release-10](runs/release-10.png)
 
-**Release 1.0.1 is commit 0aa56cc.** `make signoff` from a clean checkout of 0aa56cc beside the project's
-folder, with `build/` empty (run release-8), ended **SIGNOFF PASS** at rbc with the lock compared and the
-die_area_um2 goal met, and every one of the project's own scripts passed (`make signoff: PASS`).
-`signoff run signoff/rbc.toml --release` on the same build ended **SIGNOFF PASS** as well: at a release only the design's own bench counts, and it
-catches 93.3% of all mutants and 90.0% of the control mutants (bars 85% and 70%). The picture shows the final
-layout (stage `6_final`, no fill) with the cells coloured by unit; the congestion map at global routing is
-`runs/release-7-congestion.png`, and release-8's layout is the same database byte for byte.
+**Release 1.0.1 (commit 0aa56cc, run release-8) is the signed-off release. Release 1.1 (commit 73d3663) is
+not signed off yet.** `make signoff` from a clean checkout of 73d3663 beside the project's folder, with
+`build/` empty (run release-10), ended **SIGNOFF FAIL** at rbc with 28 checks passed, the lock compared and
+the die_area_um2 goal met: one hold item misses, by 1.2 ps in shift at FF at two link registers that capture
+from `cpl_header` (`signoff/pending`, rbc:slack:hold/shift/FF). Every other check passed, setup included
+(+17.3 ps at SS), and so did every one of the project's own scripts; `--release` has not been run on it.
+Release 1.1 adds 63 clusters of spare cells for metal-only fixes, and its ECO steps destroy the wires of
+only the nets that they change. The picture shows release 1.1's final layout (stage `6_final`, no fill) with
+the cells coloured by unit and the spares in yellow; the congestion map at global routing is
+`runs/release-10-congestion.png`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | dc1e744 | release-7 | first signed-off layout: the ECO routes in sessions of their own, with every scan input's net routed again after a DRT-1231 stop |
 | 1.0.1 | 0aa56cc | release-8 | the testbench's `test=reset_all,seed=3` run ends with a capture-mode case, so that the design's own bench meets the release bars, and `[[inserted]]` holds `scan_en` alone; RTL, constraints, flow and layout as in 1.0 |
+| 1.1, not signed off | 73d3663 | release-10 | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
 
-The commits after 0aa56cc add the run records and this README, and begin release 1.1 (section Work towards
-release 1.1). No clean `make signoff` has run at them.
+The commits after 73d3663 add the run records and this README, and release 1.1.1, a metal-only fix of
+release 1.1 (section Release 1.1.1).
 
 ## Targets and measured results
 
-Every figure below is from run release-8 at 0aa56cc (record `runs/release-8.rst`) unless the row names
-another run. Its layout is release-7's byte for byte, so the layout's own figures and worst paths are in
-`runs/release-7.rst`. Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says
-otherwise.
+Every figure below is from run release-10 at 73d3663 (record `runs/release-10.rst`) unless the row names
+another run. Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says
+otherwise. Release 1.1 is not signed off: one row below is missed.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +15.8 ps (func and capture, SS); +305.5 ps at FF | release-8, 0aa56cc |
-| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +232.2 ps (SS) | release-8, 0aa56cc |
-| hold | at SS and FF, 8 ps uncertainty | +1.5 ps (FF, every mode), +9.4 ps at TT, +20.7 ps at SS | release-8, 0aa56cc |
-| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 246.8 and core 284.3 ps (func, capture), link 291.8 and core 319.0 ps (shift) | release-8, 0aa56cc |
-| clock skew, late arrival | under 80 ps, each fast domain and mode | link 45.7 ps, core 63.0 ps (every mode) | release-8, 0aa56cc |
-| port skew | sign-off's port budgets | core 24.8 ps (at most 47.1), link 20.7 ps (at most 50) at SS; shift 91.0 ps (at most 500) | release-8, 0aa56cc |
-| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement | release-8, 0aa56cc |
-| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-8, 0aa56cc; checks-2 |
-| global routing | no overflow | 0 on every layer, 0.48% of gcells over 90%, 60.6% utilization | release-8, 0aa56cc |
-| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-8, 0aa56cc |
-| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-8, 0aa56cc |
-| SLVT share | at most 35% of cells | 2.1% (1,083 of 50,610) | release-8, 0aa56cc |
-| cells | about 48,000 placed | 50,610 placed and routed (44,803 synthesized), LOG_DEPTH 5 | release-8, 0aa56cc |
-| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 96.9 mW, fed at the bump pads | release-8, 0aa56cc |
-| slew | Liberty's limits | worst 282.0 ps against 320 ps (FF) | release-8, 0aa56cc |
-| clock slew | 60 ps at TT | worst 31.2 ps | release-8, 0aa56cc |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-8, 0aa56cc |
-| capture masks | every bit that the pulse order changes is masked | 561 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-8, 0aa56cc |
-| controller pulses | two full-width pulses at every trigger phase, no runt | 100 phases at 1000 ps and 95 at 941 ps pass on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-8, 0aa56cc |
-| beat rate | one beat per link cycle | 100% | release-8, 0aa56cc |
-| verdict latency | within 20 core cycles | 16.06 | release-8, 0aa56cc |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-8, 0aa56cc |
-| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 100% of all and 90.0% of control; 93.3% and 90.0% by the design's own bench alone | release-8, 0aa56cc; bench-6 |
-| hand-off views | every item, with a manifest | 13 of 13 items, views check passing | release-8, 0aa56cc |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +17.3 ps (func and capture, SS); +320.7 ps at FF | release-10, 73d3663 |
+| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +223.8 ps (SS) | release-10, 73d3663 |
+| hold | at SS and FF, 8 ps uncertainty | **missed: -1.2 ps in shift at FF** (cpl_header[17] to beat_request_length[1], and -0.9 ps at beat_request_length[0]); +0.4 ps in func and capture at FF on the same path; +10.0 ps at TT, +22.0 ps at SS | release-10, 73d3663 |
+| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 257.7 and core 285.7 ps (func, capture), link 298.5 and core 320.3 ps (shift) | release-10, 73d3663 |
+| clock skew, late arrival | under 80 ps, each fast domain and mode | link 51.5 ps, core 62.6 ps (every mode) | release-10, 73d3663 |
+| port skew | sign-off's port budgets | within the budgets; shift 91.5 ps (at most 500) | release-10, 73d3663 |
+| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement without the spares, 57.5% with them | release-10, 73d3663 |
+| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-10, 73d3663 |
+| global routing | no overflow | 0 on every layer, 0.51% of gcells over 90%, 58.4% utilization | release-10, 73d3663 |
+| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-10, 73d3663 |
+| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-10, 73d3663 |
+| SLVT share | at most 35% of cells | 2.2% (1,118 of 51,895) | release-10, 73d3663 |
+| cells | about 48,000 placed | 51,895 placed and routed (44,803 synthesized, 1,197 spare cells), LOG_DEPTH 5 | release-10, 73d3663 |
+| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 97.0 mW, fed at the bump pads | release-10, 73d3663 |
+| slew | Liberty's limits | worst 280.7 ps against 320 ps (FF) | release-10, 73d3663 |
+| clock slew | 60 ps at TT | worst 29.8 ps | release-10, 73d3663 |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-10, 73d3663 |
+| capture masks | every bit that the pulse order changes is masked | 561 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-10, 73d3663 |
+| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-10, 73d3663 |
+| beat rate | one beat per link cycle | 100% | release-10, 73d3663 |
+| verdict latency | within 20 core cycles | 16.06 | release-10, 73d3663 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-10, 73d3663 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 100% of all and 90.0% of control; 93.3% and 90.0% by the design's own bench alone (release-8, not run at a release for 1.1) | release-10, 73d3663; release-8, 0aa56cc |
+| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,197 cells in 63 clusters, 140.5 um2 (1.67%), every register within 19.9 um (reach 20 um) | release-10, 73d3663 |
+| hand-off views | every item, with a manifest | 15 of 15 items, views check passing | release-10, 73d3663 |
 
 ## Closed and open
 
-Closed, each shown by release-8 unless another run is named:
+Closed, each shown by release-10 unless another run is named:
 
 * The locked limits hold the outline goal; the goal is met (20,103 um2), and the lock is compared in
-  release-8, whose clone lies beside the project's folder.
-* `signoff run signoff/rbc.toml --release` passes. The design's own bench has a capture-mode case
-  (`test=reset_all,seed=3`, run bench-6) that catches the test-mode mutants 11, 13 and 15.
+  release-10, whose clone lies beside the project's folder.
+* `signoff run signoff/rbc.toml --release` passes on release 1.0.1 (run release-8). The design's own bench
+  has a capture-mode case (`test=reset_all,seed=3`, run bench-6) that catches the test-mode mutants 11, 13
+  and 15.
+* Spare cells for metal-only fixes (specification, section Spare cells): 63 clusters of 19 cells, one clock
+  domain each, every register within 19.9 um of a cluster of its domain on the final layout (reach 20 um),
+  1,197 cells and 140.5 um2, 1.67% of the standard cell area. By domain and region: link 19 (west strip 10,
+  south band 9), core 42 (east region 26, south band 10, bank interface channel 6), ring 2 (south band).
+  The utilization after global placement is 56.8% without them, as in release 1.0, and 57.5% with them; the
+  final layout's is 61.4% (60.6% in release 1.0). `make views` writes their list (`rbc_spares.txt`).
+* The ECO route's stop: the route stage stores some straight wires split at a boundary of the router's
+  tiles, the second segment beginning with extension 0 on a pin of its own net. Read back by an ECO route,
+  the tile beyond the split takes that end as a connection to the pin, finds none of the pin's access points
+  inside itself and stops with DRT-1231 (at `_03205_`, which drives u_done_queue.memory[52][5]/SI, in every
+  run from release-4 to release-8). `flow/heal_splits.py` merges such splits before every ECO route (14 nets
+  in release-10's first step, no metal changed), and each ECO step destroys the wires of the nets whose pins
+  changed or moved and of no other. In release-10 both steps routed at their first try with no fallback:
+  the first destroyed 92 nets' wires (47 of them new nets) and left 142 nets with other wiring, the second
+  188 (94 new) and 179 (`reports/5_2_eco_rewired.txt`, `reports/5_3_eco_rewired.txt`). Release 1.0 routed
+  13,395 nets again in its first step.
+* `make views` builds all 15 hand-off items with a manifest, the spare list and the final GDS's per-layer
+  digest (`scripts/gds_layers.py`) included. The digest of release 1.1 is committed as
+  `eco/rbc-1.1_gds_layers.txt` (generated by `scripts/gds_layers.py`), the base that a metal fix is held to.
 * Gate-level simulation drives `test_mode` from the bench, and equivalence and the RTL comparison pass with
   it free, so `[[inserted]]` holds `scan_en` alone (run gate-1).
 * The west-edge order is fixed in the floorplan script, held by the floorplan check, written as a hand-off
@@ -74,10 +98,6 @@ Closed, each shown by release-8 unless another run is named:
 * The capture masks are traced from the final netlist and checked by a capture simulation in three pulse
   orders. No pattern generation is run in the project, so no pattern set has applied them.
 * Insertion and skew are judged at the late arrival with the derate, in every fast domain and mode.
-* In shift, scan_en is held at every load of its buffer tree except the clock gates' SE pins, so every
-  core register has its clock in the shift reports.
-* `make views` builds all 13 hand-off items with a manifest. `runs/signoff.csv` holds release-7's figures
-  (`--record`), which release-8 repeats.
 
 Open:
 
@@ -86,43 +106,43 @@ Open:
   30 by the design's bench, 93.3%). Mutant 100 survives every bench, and mutant 93 survives in sign-off's run
   (the project's own proof shows it equivalent at the checker's ports, which sign-off does not count); 18 of
   20 control mutants are caught (`signoff/pending`, mutant_survivors).
-* Hold margins are small: +1.5 ps at FF in every mode, between two failure-log entry registers.
+* Hold at FF: in shift, two link registers that capture from `cpl_header` miss by 1.2 and 0.9 ps under the
+  shift port budget, and the same path is the worst in func and capture at +0.4 ps (release 1.0: +1.5 ps,
+  between failure-log registers). The second ECO step repaired these paths to +1.0 ps by the flow's own
+  timing with its 3 ps margin; sign-off reads them 2.2 ps worse. The spares add 38 sinks to the link tree
+  and 84 to the core tree, and move the registers near them, so they are the likely source of the change,
+  but the cause has not been traced in the paths yet (`signoff/pending`, rbc:slack:hold/shift/FF).
 * The register files have a typical view only, so the SS and FF figures through them, the power and IR
   drop through them, and the Liberty views at SS and FF, are estimates.
 * DRC runs the deck on 44 of the die's 216 windows, as sign-off samples them, and the register files are
   black boxes in DRC and LVS.
-* The first ECO step's route stops with DRT-1231 at u_done_queue.memory[52][5]/SI in every run since
-  release-4, release-8 included, and release 1.0.1 recovers by routing every scan input's net again (13,395
-  nets). The cause is a wire that the route stage stored split at a router tile boundary over the pin
-  (section Work towards release 1.1). The fix passed the first ECO step alone (run eco-3) and has not yet
-  been through a release run.
 * The stages differ between machines from the clock tree on (section Use); the cause is not known.
+* The ECO steps still leave nets that they did not change with other wiring: the detailed router rips up
+  neighbours while it mends the changed nets (in release-10, 97 and 85 nets beyond the destroyed ones that
+  existed before the step; the merged splits count among them though their metal is the same).
 
-## Work towards release 1.1
+## Release 1.1.1
 
-The working tree after 0aa56cc adds, without a release run yet:
+Release 1.1.1 is a metal-only fix of release 1.1 (specification, section Metal fixes; integration notes,
+section Release 1.1.1): ID bits 15:8 read 0x02, and LOG_STATUS bit 4 reads 1 while the failure log holds
+LOG_DEPTH entries. It is in progress and has no layout yet.
 
-* Spare cells (specification, section Spare cells): 63 clusters of 19 cells, one clock domain each, every
-  register within 20 um of a cluster of its domain, 1,197 cells and 140.5 um2, 1.67% of the standard cell
-  area. They raise the utilization after global placement from 56.8% to 57.5%, and to 57.7% after placement
-  (57.0% without them), with no routing overflow estimated at placement (run spares-1, picture
-  `runs/spares-1.png`, spares in yellow). `make views` writes their list (`rbc_spares.txt`) and checks their
-  reach on the final layout. Taken through the clock trees and routing as a trial, the spare layout had no
-  global-route overflow (setup +4.4 ps, hold +3.0 ps there), routed with 0 violations and 0 antennas, and its
-  first ECO step routed clean at its first try with 47 nets added and 142 rewired (run spares-2). It has not
-  been signed off.
-* The ECO route merges the route stage's split wire ends before every try (`flow/heal_splits.py`), reports
-  plainly when it falls back to the wide recovery, and counts the nets whose wiring differs after each step
-  (`flow/wire_diff.py`). The route stage leaves some straight wires stored as two segments split at a
-  boundary of the router's tiles, the second beginning with extension 0 on a pin of its own net. Read back
-  by the ECO route, the tile beyond the split takes that end as a connection to the pin, finds none of the
-  pin's access points inside itself and stops with DRT-1231 (at `_03205_`, which drives
-  u_done_queue.memory[52][5]/SI). On release-8's routed database the merge changed 13 nets and no metal,
-  and the first ECO step then routed clean at its first try, with 50 nets added and 142 rewired instead of
-  10,840 (run eco-3).
-* `scripts/gds_layers.py` writes a per-layer digest of a GDS and compares two GDS files layer by layer,
-  failing on any base layer that differs (run checks-3). `make views` writes the final GDS's digest as a
-  hand-off item, so the views of release 1.1 will hold 15 items.
+* The RTL, reference model, testbench and interface specification change as `eco/rbc-1.1.1.patch`, which
+  `make eco-src` applies to a copy in `build/eco/src`. The patched bench passes on the patched RTL (design
+  14 of 14, bench 18 of 18, and in CI, run ci-9) and fails on release 1.1's RTL in all 12 runs, and on an
+  RTL that sets bit 4 at LOG_DEPTH - 1 in 8 of them.
+* `eco/metal_fix.tcl` finds its places by query and names each of its 22 edits: the ID revision needs two
+  pins moved between existing nets, and LOG_STATUS bit 4 six gates and the tie-high cell of the nearest
+  core spare cluster (`spare_core_35`). On the spare trial's routed database the edited netlist, before
+  routing, passed sign-off's equivalence check against the patched RTL synthesized afresh and its frozen
+  check.
+* `make eco-base` compares the rebuilt release 1.1 GDS with the committed digest layer by layer (44 of 44
+  the same on release-9's and release-10's GDS), and `signoff/rbc_eco.toml` holds the fix to the same
+  locked limits with a frozen table (ports, pins, pin order, outline, clock tree, placement, base layers)
+  and goals of no cell added, removed, moved or resized and at most 17 rerouted nets.
+* Open: the route of the 17 touched nets on release 1.1's final database does not converge. Its first
+  pass leaves 141 violations and the following passes 76 (34 M1 and 42 M2 spacing), with the fill in place
+  and without it (run eco-4), so the fix has no routed layout, and its sign-off has not run.
 
 ## Tools
 
@@ -142,7 +162,10 @@ make cts grt route eco final final-timing                # clock trees, routing,
 make capture                                             # capture mask list from the final netlist and the capture simulation
 make views                                               # every hand-off item and its MANIFEST in build/flow/views
 make pictures                                            # final layout by unit and congestion at global route
-make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts
+make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts, then make signoff-eco
+make eco-src                                             # release 1.1.1's patch applied to a copy of rtl/, tb/ and doc/ in build/eco/src
+make eco-base eco-views                                  # the base-layer check of the rebuilt 1.1 GDS, the metal fix, its layout files and mask change list
+make signoff-eco                                         # sign-off of the metal fix (signoff/rbc_eco.toml) and the scripts that read its layout
 make ci-flow                                             # flow checks and the floorplan check (pin order included) on the globally placed design
 make model                                               # both protocol models (outside CI)
 scripts/scan_shift.sh                                    # scan shift simulation through every chain
@@ -159,7 +182,9 @@ $PYTHON_EXE scripts/gds_layers.py compare A.gds B.gds rbc OUT --allow-metal   # 
 The stages to placement are pinned to four threads (`NUM_THREADS`), the back-end stages to eight
 (`BACKEND_THREADS`) and detailed routing, in the route stage and in both ECO steps, to fourteen
 (`ROUTE_THREADS`). On this machine every stage has repeated byte for byte: release-8, a clean checkout in
-another folder, gave release-7's databases from synthesis to `6_final` (run repeat-1). A clean `make signoff`
+another folder, gave release-7's databases from synthesis to `6_final` (run repeat-1), and release-10 gave
+release-9's (the GDS files differ only in the date in their header, and their per-layer digests are the
+same). A clean `make signoff`
 of f70cccd on another machine with 15 cores gave the same databases up to placement, but its clock tree
 database differed (with the same figures up to global routing), its detailed route differed from the first
 pass (14,806, 2,018, 1,302, 26 and 0 violations, against 14,571, 2,019, 1,245, 23, 2, 2 and 0 here), its ECO
