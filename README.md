@@ -136,13 +136,17 @@ LOG_DEPTH entries. It is in progress and has no layout yet.
   core spare cluster (`spare_core_35`). On the spare trial's routed database the edited netlist, before
   routing, passed sign-off's equivalence check against the patched RTL synthesized afresh and its frozen
   check.
-* `make eco-base` compares the rebuilt release 1.1 GDS with the committed digest layer by layer (44 of 44
-  the same on release-9's and release-10's GDS), and `signoff/rbc_eco.toml` holds the fix to the same
+* `make eco-base` compares the rebuilt release 1.1 GDS with the committed digest layer by layer (all 44
+  records the same on release-9's GDS; release-10's digest equals the committed one), and `signoff/rbc_eco.toml` holds the fix to the same
   locked limits with a frozen table (ports, pins, pin order, outline, clock tree, placement, base layers)
   and goals of no cell added, removed, moved or resized and at most 17 rerouted nets.
 * Open: the route of the 17 touched nets on release 1.1's final database does not converge. Its first
   pass leaves 141 violations and the following passes 76 (34 M1 and 42 M2 spacing), with the fill in place
   and without it (run eco-4), so the fix has no routed layout, and its sign-off has not run.
+* Weaknesses of the patched bench: `rbc_test_tb` reads LOG_STATUS only with one entry, where bit 4 is 0 in
+  both releases; no run fills the log before a ring reset, or fails and pops in the same cycle with the log
+  full; only LOG_DEPTH 5 is run; two expectations (LOG_STATUS after the core reset, and after the resets
+  of every domain) rely on the run's epoch length and on background traffic without corruption.
 
 ## Tools
 
