@@ -65,12 +65,13 @@ $(B)/6_final.odb: $(B)/6_final.stamp
 	@mv $@.tmp $@
 	@grep -E "^(timing|antennas|cells|utilization)" $(B)/6_final.log
 
-# each mode on the extracted final layout
+# each mode at each corner on the extracted final layout
 final-timing: $(B)/6_final.odb
-	@for mode in func shift capture; do \
-	  MODE=$$mode $(BACKEND) flow/final.tcl > $(B)/6_timing_$$mode.log 2>&1 || { tail -n 20 $(B)/6_timing_$$mode.log; exit 1; }; \
-	  grep -E "^timing" $(B)/6_timing_$$mode.log; \
-	done
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  log=$(B)/6_timing_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner $(BACKEND) flow/final.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep -E "^timing" $$log; \
+	done; done
 
 # hand-off views: the LEF abstract and the west edge pin order, each mode's SDC, the timing view at each
 # corner, the controllers' pulse report and the capture mask list, with the final netlist, SPEF and GDS

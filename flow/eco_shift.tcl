@@ -20,7 +20,44 @@ proc extract {odb spef} {
   set ::env(ECO_EXTRACT) [list $odb $spef]
   exec openroad -no_init -exit flow/eco_shift.tcl >@ stdout 2>@ stderr
   unset ::env(ECO_EXTRACT)
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  read_spef $spef
+}
+
+# The slow corner is timed in a session of its own, since the repair session holds the fast corner alone
+# (below), and sign-off times each corner alone. It writes the timer's list of pins over a slew or
+# capacitance limit, which binds at the slow corner, and prints their numbers and the setup and hold slack.
+if {[info exists ::env(ECO_CHECK)]} {
+  lassign $::env(ECO_CHECK) odb spef report label
+  load_corners $odb slow
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/rbc_shift.sdc
+  set_propagated_clock [all_clocks]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco %s, slow corner alone: %d slew and %d capacitance misses, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label $slew $cap [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold]
+  set out [open $report.count w]
+  puts $out "$slew $cap [expr {$hold < 0.0}]"
+  close $out
+  exit
+}
+
+# the number of pins over a slew or capacitance limit, and 1 for a hold miss, at the slow corner; the
+# repair below sees the fast corner only, and its buffers add more delay at the slow one
+proc check_limits {odb spef report label} {
+  set ::env(ECO_CHECK) [list $odb $spef $report $label]
+  exec openroad -no_init -exit flow/eco_shift.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_CHECK)
+  set in [open $report.count]
+  lassign [read $in] slew cap hold
+  close $in
+  foreach value [list $slew $cap $hold] {
+    if {![string is integer -strict $value]} { error "eco: unparsed $report.count" }
+  }
+  return [expr {$slew + $cap + $hold}]
 }
 
 # hold ECO under the shift mode's constraints
@@ -30,25 +67,32 @@ proc extract {odb spef} {
 # driver of each net whose extracted slew is still over the limit, since repair_design judges such nets
 # by its own estimate. Only new and resized cells may move, and only the nets whose pins changed or moved
 # are routed again. Without a miss the database passes through unchanged.
+# The repair holds the fast corner alone, and reads the parasitics before the constraints, as sign-off
+# does: the port budgets then count from sign-off's reference register (open_corner in the flow's
+# library). Release 1.1's run, with both corners loaded and the constraints read first, repaired these
+# ports to +1.0 ps where sign-off read -1.2 ps. Setup in shift keeps over 200 ps at the slow corner.
 set from 5_2_eco
 set to 5_3_eco
-open_corners $from
+open_corner $from fast
+extract $build_dir/$from.odb $build_dir/${to}_before.spef
 set ::clock_tree_built 1
 read_sdc constraints/rbc_shift.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "eco: $clock port budgets count from $pin"
+}
 
-# pins over a slew or capacitance limit, and setup or hold misses, at either corner
+# setup and hold misses at the fast corner
 proc count_misses {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco %s: %d slew and %d capacitance misses, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $label $slew $cap $setup $hold]
-  return [expr {$slew + $cap + ($setup < 0.0) + ($hold < 0.0)}]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  puts [format "eco %s, fast corner alone: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $setup $hold $tns]
+  return [expr {($setup < 0.0) + ($hold < 0.0)}]
 }
 
 # Pins over the slew limit, from the timer's report: each of its rows ends in (VIOLATED).
@@ -95,10 +139,8 @@ proc size_up_driver {pin} {
   return $inst
 }
 
-extract $build_dir/$from.odb $build_dir/${to}_before.spef
-report_slacks "$to before"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/${to}_before.txt
-set misses [count_misses before]
+set misses [expr {[check_limits $build_dir/$from.odb $build_dir/${to}_before.spef $report_dir/${to}_before.txt before] \
+  + [count_misses before]}]
 
 if {$misses > 0} {
   # what each cell was before the repair
@@ -170,7 +212,6 @@ if {$misses > 0} {
 # the repaired layout, extracted again
 if {$misses > 0} {
   extract $build_dir/$to.odb.tmp $build_dir/${to}_after.spef
-  report_slacks "$to after"
-  report_check_types -max_slew -max_capacitance -violators > $report_dir/${to}_after.txt
   count_misses after
+  check_limits $build_dir/$to.odb.tmp $build_dir/${to}_after.spef $report_dir/${to}_after.txt after
 }

@@ -4,22 +4,26 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set extraction_rules $platform/rcx_patterns.rules
 
-# timing of one mode on the final layout
-# The kit has one set of extraction rules, so both corners read the same SPEF. The SDC comes first, since
-# a load set after the SPEF is timed wrongly until the SPEF is read again.
+# timing of one mode at one corner on the final layout
+# Each in a session of its own, as sign-off times them: the parasitics first, then the constraints, whose
+# port budgets count from the register nearest the mean clock arrival at that corner. The kit has one set
+# of extraction rules, so both corners read the same SPEF.
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
-  open_corners 6_final
+  set corner $::env(CORNER)
+  open_corner 6_final $corner
+  read_spef $build_dir/6_final.spef
   set ::clock_tree_built 1
   read_sdc constraints/rbc_$mode.sdc
   set_propagated_clock [all_clocks]
-  foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
-  set prefix $report_dir/6_final_$mode
-  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $prefix.setup.txt
-  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $prefix.hold.txt
-  report_clock_tree slow $prefix.tree.txt
+  set prefix $report_dir/6_final_${mode}_$corner
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $prefix.setup.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $prefix.hold.txt
+  if {$corner eq "slow"} { report_clock_tree slow $prefix.tree.txt }
   report_check_types -max_slew -max_capacitance -violators > $prefix.electrical.txt
-  report_slacks "6_final $mode"
+  puts [format "timing 6_final %s at %s alone: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+    $mode $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   exit
 }
 

@@ -198,20 +198,35 @@ proc remove_undriven_logic {net} {
 
 # clock tree and routing
 
-# Opens a stage with two corners: the slow one for setup and the fast one for hold.
-proc open_corners {stage} {
+# Reads a database with the given corners, each of slow (SS) and fast (FF).
+proc load_corners {odb corners} {
   set_thread_count $::threads
   suppress_message STA 1212
   suppress_message STA 1140
   suppress_message ORD 2011
-  read_db $::build_dir/$stage.odb
-  define_corners slow fast
-  foreach {corner flavor} {slow SS fast FF} {
+  read_db $odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    set flavor [dict get {slow SS fast FF} $corner]
     foreach vt $::vt_flavors {
       foreach lib [stdcell_libs $vt $flavor] { read_liberty -corner $corner $lib }
     }
     foreach lib $::macro_libs { read_liberty -corner $corner $lib }
   }
+}
+
+# Opens a stage with two corners: the slow one for setup and the fast one for hold.
+proc open_corners {stage} {
+  load_corners $::build_dir/$stage.odb {slow fast}
+}
+
+# Opens a stage with one corner alone, as sign-off times each corner in a session of its own. The port
+# budgets count from the register nearest the mean clock arrival; with several corners loaded, that is the
+# register nearest the mean at all of them at once, which can be another than sign-off's: on release 1.1's
+# layout its fast-corner arrival came 5.8 ps after sign-off's reference, which hid port hold misses at FF. The
+# parasitics are read before the constraints, as sign-off reads them, since the choice follows the delays.
+proc open_corner {stage corner} {
+  load_corners $::build_dir/$stage.odb [list $corner]
 }
 
 # Arrival in ps of each propagated clock at a pin's rising edge, at one corner: {clock ps}, late by
