@@ -121,8 +121,9 @@ ci-flow: $(B)/4_1_global.odb
 model:
 	model/run.sh
 
-# The whole sign-off of the final layout: the command, then the project's own scripts, then the same for
-# release 1.1.1's metal fix on that layout. Every part runs, and the target fails if any of them does.
+# The whole sign-off of the final layout: the command, then the project's own scripts. Every part runs, and
+# the target fails if any of them does. Release 1.1.1's metal fix has its own target, make signoff-eco
+# (eco/eco.mk), which starts from this build's final layout.
 signoff: $(B)/6_final.odb final-timing views pictures
 	@status=0; \
 	signoff run signoff/rbc.toml || status=1; \
@@ -134,7 +135,6 @@ signoff: $(B)/6_final.odb final-timing views pictures
 	tests/formal/mutants.sh $(B)/../formal || status=1; \
 	CHECK_DB=$(B)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	scripts/ci_flow.sh || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
 

@@ -73,10 +73,11 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 	@echo "eco_final: $(ECO_DIR)/6_final.log"
 	@BUILD_DIR=$(ECO_DIR) $(BACKEND) eco/eco_final.tcl > $(ECO_DIR)/6_final.log 2>&1 || { tail -n 30 $(ECO_DIR)/6_final.log; exit 1; }
 	@grep -E "^(timing|antennas)" $(ECO_DIR)/6_final.log
-	@for mode in func shift capture; do \
-	  BUILD_DIR=$(ECO_DIR) MODE=$$mode $(BACKEND) flow/final.tcl > $(ECO_DIR)/6_timing_$$mode.log 2>&1 || { tail -n 20 $(ECO_DIR)/6_timing_$$mode.log; exit 1; }; \
-	  grep -E "^timing" $(ECO_DIR)/6_timing_$$mode.log; \
-	done
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  log=$(ECO_DIR)/6_timing_$${mode}_$$corner.log; \
+	  BUILD_DIR=$(ECO_DIR) MODE=$$mode CORNER=$$corner $(BACKEND) flow/final.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep -E "^timing" $$log; \
+	done; done
 	@mv $@.tmp $@
 
 # hand-off views of the fix: the layout's files and the list of layers that differ from release 1.1

@@ -19,7 +19,7 @@ if {[info exists ::env(MODE)]} {
   set prefix $report_dir/6_final_${mode}_$corner
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $prefix.setup.txt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $prefix.hold.txt
-  if {$corner eq "slow"} { report_clock_tree slow $prefix.tree.txt }
+  if {$corner eq "slow"} { report_clock_tree slow $report_dir/6_final_$mode.tree.txt }
   report_check_types -max_slew -max_capacitance -violators > $prefix.electrical.txt
   puts [format "timing 6_final %s at %s alone: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
     $mode $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \

@@ -162,14 +162,14 @@ is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 signoff run signoff/rbc.toml --only lock,design,bench   # the test command
 .ci/run                                                  # what CI runs: bench, coverage, mutants, flow to placement, early sign-off
 make place reports timing ir                             # the flow to placement (spare cells included), its reports and picture, and the IR drop run
-make cts grt route eco final final-timing                # clock trees, routing, the two ECO steps, fill, GDS, SPEF and per-mode timing
+make cts grt route eco final final-timing                # clock trees, routing, the two ECO steps, fill, GDS, SPEF and timing per mode and corner
 make capture                                             # capture mask list from the final netlist and the capture simulation
 make views                                               # every hand-off item and its MANIFEST in build/flow/views
 make pictures                                            # final layout by unit and congestion at global route
-make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts, then make signoff-eco
+make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts
 make eco-src                                             # release 1.1.1's patch applied to a copy of rtl/, tb/ and doc/ in build/eco/src
 make eco-base eco-views                                  # the base-layer check of the rebuilt 1.1 GDS, the metal fix, its layout files and mask change list
-make signoff-eco                                         # sign-off of the metal fix (signoff/rbc_eco.toml) and the scripts that read its layout
+make signoff-eco                                         # from this build's final layout: the metal fix, its sign-off (signoff/rbc_eco.toml) and the scripts that read its layout
 make ci-flow                                             # flow checks and the floorplan check (pin order included) on the globally placed design
 make model                                               # both protocol models (outside CI)
 scripts/scan_shift.sh                                    # scan shift simulation through every chain
