@@ -55,14 +55,14 @@ $(ECO_DIR)/base_check.txt: $(ECO_START) $(ECO_BASE_DIGEST)
 	@mv $@.tmp $@
 
 $(ECO_DIR)/eco_route.stamp: $(ECO_START) $(ECO_DIR)/base_check.txt FORCE
-	$(call stamp,$(ECO_START) eco/metal_fix.tcl flow/eco_route.tcl flow/heal_splits.py flow/wire_diff.py $(SETTINGS),$(OPENROAD_VERSION) $(ROUTE_THREADS))
+	$(call stamp,$(ECO_START) eco/metal_fix.tcl eco/restore_wires.py flow/eco_route.tcl flow/heal_splits.py flow/wire_diff.py $(SETTINGS),$(OPENROAD_VERSION) $(ROUTE_THREADS))
 
 # the edits, and the detailed route of the nets that they touch, alone on the routing threads
 $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.stamp
 	@echo "eco_route: $(ECO_DIR)/eco.log"
 	@ECO_START=$(ECO_START) BUILD_DIR=$(ECO_DIR) ROUTE_THREADS=$(ROUTE_THREADS) $(BACKEND) eco/metal_fix.tcl \
 	  > $(ECO_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -E "^eco( edit [0-9]+)?:|^\[INFO DRT-0199\]|^antennas" $(ECO_DIR)/eco.log | grep -v "^eco edit"
+	@grep -E "^eco( edit [0-9]+)?:|^restore:|^\[INFO DRT-0199\]|^antennas" $(ECO_DIR)/eco.log | grep -v "^eco edit"
 	@grep -c "^eco edit" $(ECO_DIR)/eco.log | sed 's/^/eco: edits listed in eco.log: /'
 
 $(ECO_DIR)/6_final.stamp: $(ECO_DIR)/eco_route.odb FORCE
@@ -73,12 +73,12 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 	@echo "eco_final: $(ECO_DIR)/6_final.log"
 	@BUILD_DIR=$(ECO_DIR) $(BACKEND) eco/eco_final.tcl > $(ECO_DIR)/6_final.log 2>&1 || { tail -n 30 $(ECO_DIR)/6_final.log; exit 1; }
 	@grep -E "^(timing|antennas)" $(ECO_DIR)/6_final.log
+	@mv $@.tmp $@
 	@for mode in func shift capture; do for corner in slow fast; do \
 	  log=$(ECO_DIR)/6_timing_$${mode}_$$corner.log; \
 	  BUILD_DIR=$(ECO_DIR) MODE=$$mode CORNER=$$corner $(BACKEND) flow/final.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	  grep -E "^timing" $$log; \
 	done; done
-	@mv $@.tmp $@
 
 # hand-off views of the fix: the layout's files and the list of layers that differ from release 1.1
 ECO_VIEW_DIR := $(ECO_DIR)/views

@@ -282,6 +282,24 @@ puts $list [join [lsort [dict keys $touched]] \n]
 close $list
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+# The clock nets' non-default rule (double spacing) is taken off for the route and put back after it. A
+# new router session reads the clock wires that the flow's route left as too close to their own pins and
+# the supply rails (76 of them, all on M1 and M2, on 42 clock nets), rips them up and cannot close them,
+# so the route did not converge with the rule on (runs eco-4 and eco-5). The rule's width is the default
+# one on every layer, so only its spacing differs, and the deck's own rules still hold. The clock wires
+# that the router writes back with the same metal get the start's data again (eco/restore_wires.py).
+set rules [open $build_dir/eco_ndr.txt w]
+set cleared 0
+foreach net [[block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  puts $rules "[$net getName] [$rule getName]"
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+close $rules
+puts "eco: non-default rule taken off $cleared clock nets for the route"
+
 set routed_in $build_dir/eco_route_in.odb
 set routed $build_dir/eco_routed.odb
 write_db $routed_in
@@ -294,6 +312,10 @@ if {[catch {exec openroad -no_init -exit flow/eco_route.tcl |& tee $build_dir/ec
   error "eco: FAIL, the detailed route stopped ($message), see $build_dir/eco_route.log"
 }
 file delete $routed_in
+
+# the rules back, and the start's wire data on untouched nets whose metal the router left as it was
+exec openroad -python -no_init eco/restore_wires.py $start $routed $routed $report_dir/eco_touched.txt \
+  $build_dir/eco_ndr.txt >@ stdout 2>@ stderr
 
 # nets whose wiring differs from the start
 set diff [exec openroad -python -no_init flow/wire_diff.py $start $routed -list 2>@ stderr]
