@@ -662,7 +662,13 @@ equivalence. The layout change is a script on the release's final database
 that names each edit. It moves pins between nets and connects spare gates
 and tie cells, places nothing and removes nothing, destroys the wires of
 the nets that it touches, and routes those nets alone from new guides.
-Before the script runs, the rebuilt database's GDS is compared with the
+The clock nets' non-default rule (double spacing) is taken off for that
+route and put back after it, since a new router session reads the clock
+wires of the release as too close to their own pins and rails under the
+rule and cannot close them; the new wires keep the deck's spacing to the
+clock wires, not the rule's. Untouched nets whose metal the router left as
+it was get the release's wire data again, so that only the touched nets
+differ. Before the script runs, the rebuilt database's GDS is compared with the
 per-layer digest that the release committed, and the run stops with the
 list of layers that differ if a base layer is not as released. After it,
 the new GDS is compared the same way, and the metal and via layers that
