@@ -731,3 +731,31 @@ figure.
        28 checks passed and one hold item missed in shift at FF (-1.2 ps,
        cpl_header[17] to beat_request_length[1]); the project's own scripts
        pass (record: release-10)
+   * - refpin-1
+     - f7569df
+     - timing of release-10
+     - +17.3
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 61.4
+     - The flow read shift hold at FF 5.8 ps better than sign-off because it
+       read the constraints before the parasitics, so the port budgets
+       counted from another register; one corner alone, parasitics first,
+       gives sign-off's -1.2 ps (record: refpin-1)
+   * - eco-5
+     - 96aa1c2, f6d4cf0
+     - metal fix, sign-off
+     - +17.3
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 61.4
+     - The 76 violations that stalled eco-4 all lie on the 42 clock nets with
+       the tree's non-default rule; with the rule off for the route it closed
+       in two passes, and only the 17 touched nets differ; the fix's sign-off
+       on release-9's layout passed frozen, goals, equivalence and bench, and
+       failed release-9's own hold item and the missing record row (record:
+       eco-5)

@@ -51,7 +51,8 @@ the extracted parasitics, so the pick followed delays without wire
 parasitics, and the register that it picked is clocked 5.8 ps later at FF
 than sign-off's, once the wires are counted. Every port path in shift at FF
 then read 5.8 ps better in the flow than at sign-off. Loading both corners
-in one session moves the pick too, but by 0.16 ps here, and the other way.
+in one session moves the pick too, but by 0.16 ps here, to the pessimistic
+side.
 
 What changed (commits 3f5a367 and 613c2fd): the second ECO step repairs shift
 hold in a session that holds the fast corner alone and reads the parasitics
