@@ -759,3 +759,29 @@ figure.
        on release-9's layout passed frozen, goals, equivalence and bench, and
        failed release-9's own hold item and the missing record row (record:
        eco-5)
+   * - release-11
+     - 613c2fd
+     - sign-off
+     - +17.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 61.4
+     - Release 1.1 from a clean checkout with the second ECO step timed one
+       corner at a time: the same databases as release-10 to the first ECO
+       step, 60 hold buffers in the second, both steps at their first try,
+       15 of 15 views; its own sign-off at 613c2fd fails only on the pending
+       row of the miss that it met (record: release-11)
+   * - release-11b
+     - 551ddcd
+     - sign-off, release bars
+     - +17.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 61.4
+     - ``--release`` on release-11's build at 551ddcd, which removes that
+       row and changes no stage input: SIGNOFF PASS, 29 checks, mutants
+       93.3% and 90.0% by the design's own bench (record: release-11)

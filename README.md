@@ -7,69 +7,81 @@ the request generator with a verdict. It is an ASAP7 block with four clocks (`cl
 at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,900
 placed cells, closed in three modes (func, shift, capture).
 
-![final layout by unit, spare cells in yellow, run release-10](runs/release-10.png)
+![final layout by unit, spare cells in yellow, run release-11](runs/release-11.png)
 
-**Release 1.0.1 (commit 0aa56cc, run release-8) is the signed-off release. Release 1.1 (commit 73d3663) is
-not signed off yet.** `make signoff` from a clean checkout of 73d3663 beside the project's folder, with
-`build/` empty (run release-10), ended **SIGNOFF FAIL** at rbc with 28 checks passed, the lock compared and
-the die_area_um2 goal met: one hold item misses, by 1.2 ps in shift at FF at two link registers that capture
-from `cpl_header` (`signoff/pending`, rbc:slack:hold/shift/FF). Every other check passed, setup included
-(+17.3 ps at SS), and so did every one of the project's own scripts; `--release` has not been run on it.
-Release 1.1 adds 63 clusters of spare cells for metal-only fixes, and its ECO steps destroy the wires of
-only the nets that they change. The picture shows release 1.1's final layout (stage `6_final`, no fill) with
-the cells coloured by unit and the spares in yellow; the congestion map at global routing is
-`runs/release-10-congestion.png`.
+**Release 1.1 (commit 551ddcd, runs release-11 and release-11b) is the signed-off release.** `make signoff`
+from a clean checkout of 613c2fd beside the project's folder, with `build/` empty (run release-11), built
+every stage and the 15 hand-off views; on that build, `signoff run signoff/rbc.toml --release` at 551ddcd
+ended **SIGNOFF PASS** at rbc with 29 checks passed, the lock compared, the die_area_um2 goal met and
+the release bars held (run release-11b). 551ddcd differs from 613c2fd only in `signoff/pending`, where the
+row for release-10's hold miss had to go once the miss was met, and in records, documents and the metal
+fix's files; no input of any flow stage differs. A clean `make signoff` of 551ddcd itself has not been
+run, and the sign-off inside release-11's own `make signoff` at 613c2fd fails on that stale row (see the
+run record). Release 1.1 adds 63 clusters of spare cells for metal-only fixes, and its ECO steps destroy the
+wires of only the nets that they change. The picture shows release 1.1's final layout (stage `6_final`, no
+fill) with the cells coloured by unit and the spares in yellow; the congestion map at global routing is
+`runs/release-10-congestion.png` (release-11's global routing is release-10's, byte for byte).
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | dc1e744 | release-7 | first signed-off layout: the ECO routes in sessions of their own, with every scan input's net routed again after a DRT-1231 stop |
 | 1.0.1 | 0aa56cc | release-8 | the testbench's `test=reset_all,seed=3` run ends with a capture-mode case, so that the design's own bench meets the release bars, and `[[inserted]]` holds `scan_en` alone; RTL, constraints, flow and layout as in 1.0 |
-| 1.1, not signed off | 73d3663 | release-10 | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
+| 1.1 | 551ddcd (stages built at 613c2fd) | release-11, release-11b | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the second ECO step timed one corner at a time as sign-off is, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
 
-The commits after 73d3663 add the run records and this README, and release 1.1.1, a metal-only fix of
-release 1.1 (section Release 1.1.1).
+Release-10 (73d3663, the first candidate for 1.1) missed one hold item by 1.2 ps in shift at FF; run
+refpin-1 traced it to the flow reading its constraints before the parasitics, so that its port budgets
+counted from another register than sign-off's. The commits after 551ddcd add records and this README, and
+release 1.1.1, a metal-only fix of release 1.1 (section Release 1.1.1).
 
 ## Targets and measured results
 
-Every figure below is from run release-10 at 73d3663 (record `runs/release-10.rst`) unless the row names
-another run. Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says
-otherwise. Release 1.1 is not signed off: one row below is missed.
+Every figure below is from release 1.1's build, run release-11 at 613c2fd (record `runs/release-11.rst`),
+with sign-off's figures from run release-11b at 551ddcd on that build, unless the row names another run.
+Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +17.3 ps (func and capture, SS); +320.7 ps at FF | release-10, 73d3663 |
-| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +223.8 ps (SS) | release-10, 73d3663 |
-| hold | at SS and FF, 8 ps uncertainty | **missed: -1.2 ps in shift at FF** (cpl_header[17] to beat_request_length[1], and -0.9 ps at beat_request_length[0]); +0.4 ps in func and capture at FF on the same path; +10.0 ps at TT, +22.0 ps at SS | release-10, 73d3663 |
-| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 257.7 and core 285.7 ps (func, capture), link 298.5 and core 320.3 ps (shift) | release-10, 73d3663 |
-| clock skew, late arrival | under 80 ps, each fast domain and mode | link 51.5 ps, core 62.6 ps (every mode) | release-10, 73d3663 |
-| port skew | sign-off's port budgets | within the budgets; shift 91.5 ps (at most 500) | release-10, 73d3663 |
-| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement without the spares, 57.5% with them | release-10, 73d3663 |
-| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-10, 73d3663 |
-| global routing | no overflow | 0 on every layer, 0.51% of gcells over 90%, 58.4% utilization | release-10, 73d3663 |
-| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-10, 73d3663 |
-| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-10, 73d3663 |
-| SLVT share | at most 35% of cells | 2.2% (1,118 of 51,895) | release-10, 73d3663 |
-| cells | about 48,000 placed | 51,895 placed and routed (44,803 synthesized, 1,197 spare cells), LOG_DEPTH 5 | release-10, 73d3663 |
-| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 97.0 mW, fed at the bump pads | release-10, 73d3663 |
-| slew | Liberty's limits | worst 280.7 ps against 320 ps (FF) | release-10, 73d3663 |
-| clock slew | 60 ps at TT | worst 29.8 ps | release-10, 73d3663 |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-10, 73d3663 |
-| capture masks | every bit that the pulse order changes is masked | 561 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-10, 73d3663 |
-| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-10, 73d3663 |
-| beat rate | one beat per link cycle | 100% | release-10, 73d3663 |
-| verdict latency | within 20 core cycles | 16.06 | release-10, 73d3663 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-10, 73d3663 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 100% of all and 90.0% of control; 93.3% and 90.0% by the design's own bench alone (release-8, not run at a release for 1.1) | release-10, 73d3663; release-8, 0aa56cc |
-| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,197 cells in 63 clusters, 140.5 um2 (1.67%), every register within 19.9 um (reach 20 um) | release-10, 73d3663 |
-| hand-off views | every item, with a manifest | 15 of 15 items, views check passing | release-10, 73d3663 |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +17.3 ps (func and capture, SS); +320.7 ps at FF | release-11b, 551ddcd |
+| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +224.0 ps (SS) | release-11b, 551ddcd |
+| hold | at SS and FF, 8 ps uncertainty | +2.7 ps in shift at FF (ring_out_data_reg[16] to the port ring_out_data[16]), +2.8 ps in func and capture at FF; +10.0 ps at TT, +21.9 ps at SS | release-11b, 551ddcd |
+| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 257.7 and core 285.7 ps (func, capture), link 298.5 and core 320.3 ps (shift) | release-11, 613c2fd |
+| clock skew, late arrival | under 80 ps, each fast domain and mode | link 51.5 ps, core 62.6 ps (every mode) | release-11, 613c2fd |
+| port skew | sign-off's port budgets | within the budgets; shift 91.5 ps (at most 500) | release-11b, 551ddcd |
+| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement without the spares, 57.5% with them | release-11b, 551ddcd; release-10, 73d3663 (placement, byte for byte the same) |
+| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-11, 613c2fd |
+| global routing | no overflow | 0 on every layer (release-11's global routing is release-10's, byte for byte) | release-10, 73d3663 |
+| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-11, 613c2fd |
+| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-11b, 551ddcd |
+| SLVT share | at most 35% of cells | 2.2% (1,118 of 51,861) | release-11, 613c2fd |
+| cells | about 48,000 placed | 51,861 placed and routed (44,803 synthesized, 1,197 spare cells), LOG_DEPTH 5 | release-11b, 551ddcd |
+| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 97.0 mW, fed at the bump pads | release-11b, 551ddcd |
+| slew | Liberty's limits | worst 280.7 ps against 320 ps (FF) | release-11b, 551ddcd |
+| clock slew | 60 ps at TT | worst 29.8 ps | release-11b, 551ddcd |
+| capture masks | every bit that the pulse order changes is masked | 561 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-11, 613c2fd |
+| beat rate | one beat per link cycle | 100% | release-11b, 551ddcd |
+| verdict latency | within 20 core cycles | 16.06 | release-11b, 551ddcd |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-11b, 551ddcd |
+| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all and 90.0% of control by the design's own bench alone, at the release bars | release-11b, 551ddcd |
+| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,197 cells in 63 clusters, 140.5 um2 (1.67%), every register within 19.9 um (reach 20 um) | release-11, 613c2fd |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | PENDING_R11 |
+| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | PENDING_R11 |
+| hand-off views | every item, with a manifest | 15 of 15 items, views check passing | PENDING_R11 |
 
 ## Closed and open
 
-Closed, each shown by release-10 unless another run is named:
+Closed, each shown by release-11 and release-11b unless another run is named:
 
 * The locked limits hold the outline goal; the goal is met (20,103 um2), and the lock is compared in
-  release-10, whose clone lies beside the project's folder.
-* `signoff run signoff/rbc.toml --release` passes on release 1.0.1 (run release-8). The design's own bench
+  release-11b, whose clone lies beside the project's folder.
+* `signoff run signoff/rbc.toml --release` passes on release 1.1 (run release-11b) and on release 1.0.1
+  (run release-8).
+* Release-10's hold miss in shift at FF (-1.2 ps at beat_request_length[1], where the flow had read
+  +1.0 ps): the flow read its constraints before the parasitics, so `at_mean_arrival` picked a register
+  clocked 5.8 ps later at FF than sign-off's reference, and every shift port path read that much better in
+  the flow (run refpin-1). The second ECO step now repairs hold with the fast corner alone and the
+  parasitics read first, and the final timing report runs each mode at each corner alone; in release-11
+  the step read -10.7 ps before its repair, inserted 60 hold buffers and left +2.0 ps, and sign-off read
+  +2.7 ps (the pending row is gone). The design's own bench
   has a capture-mode case (`test=reset_all,seed=3`, run bench-6) that catches the test-mode mutants 11, 13
   and 15.
 * Spare cells for metal-only fixes (specification, section Spare cells): 63 clusters of 19 cells, one clock
@@ -83,14 +95,15 @@ Closed, each shown by release-10 unless another run is named:
   the tile beyond the split takes that end as a connection to the pin, finds none of the pin's access points
   inside itself and stops with DRT-1231 (at `_03205_`, which drives u_done_queue.memory[52][5]/SI, in every
   run from release-4 to release-8). `flow/heal_splits.py` merges such splits before every ECO route (14 nets
-  in release-10's first step, no metal changed), and each ECO step destroys the wires of the nets whose pins
-  changed or moved and of no other. In release-10 both steps routed at their first try with no fallback:
+  in release-11's first step, no metal changed), and each ECO step destroys the wires of the nets whose pins
+  changed or moved and of no other. In release-11 both steps routed at their first try with no fallback:
   the first destroyed 92 nets' wires (47 of them new nets) and left 142 nets with other wiring, the second
-  188 (94 new) and 179 (`reports/5_2_eco_rewired.txt`, `reports/5_3_eco_rewired.txt`). Release 1.0 routed
+  120 (60 new) and 136 (`reports/5_2_eco_rewired.txt`, `reports/5_3_eco_rewired.txt`). Release 1.0 routed
   13,395 nets again in its first step.
 * `make views` builds all 15 hand-off items with a manifest, the spare list and the final GDS's per-layer
   digest (`scripts/gds_layers.py`) included. The digest of release 1.1 is committed as
-  `eco/rbc-1.1_gds_layers.txt` (generated by `scripts/gds_layers.py`), the base that a metal fix is held to.
+  `eco/rbc-1.1_gds_layers.txt` (generated by `scripts/gds_layers.py` from release-11's final GDS, and equal
+  to the views step's `rbc_gds_layers.txt`), the base that a metal fix is held to.
 * Gate-level simulation drives `test_mode` from the bench, and equivalence and the RTL comparison pass with
   it free, so `[[inserted]]` holds `scan_en` alone (run gate-1).
 * The west-edge order is fixed in the floorplan script, held by the floorplan check, written as a hand-off
@@ -106,26 +119,30 @@ Open:
   30 by the design's bench, 93.3%). Mutant 100 survives every bench, and mutant 93 survives in sign-off's run
   (the project's own proof shows it equivalent at the checker's ports, which sign-off does not count); 18 of
   20 control mutants are caught (`signoff/pending`, mutant_survivors).
-* Hold at FF: in shift, two link registers that capture from `cpl_header` miss by 1.2 and 0.9 ps under the
-  shift port budget, and the same path is the worst in func and capture at +0.4 ps (release 1.0: +1.5 ps,
-  between failure-log registers). The second ECO step repaired these paths to +1.0 ps by the flow's own
-  timing with its 3 ps margin; sign-off reads them 2.2 ps worse. The spares add 38 sinks to the link tree
-  and 84 to the core tree, and move the registers near them, so they are the likely source of the change,
-  but the cause has not been traced in the paths yet (`signoff/pending`, rbc:slack:hold/shift/FF).
 * The register files have a typical view only, so the SS and FF figures through them, the power and IR
   drop through them, and the Liberty views at SS and FF, are estimates.
 * DRC runs the deck on 44 of the die's 216 windows, as sign-off samples them, and the register files are
   black boxes in DRC and LVS.
 * The stages differ between machines from the clock tree on (section Use); the cause is not known.
-* The ECO steps still leave nets that they did not change with other wiring: the detailed router rips up
-  neighbours while it mends the changed nets (in release-10, 97 and 85 nets beyond the destroyed ones that
-  existed before the step; the merged splits count among them though their metal is the same).
+* The ECO steps still leave nets that they did not change with other wiring: in release-11, 97 and 76
+  nets beyond the destroyed ones that existed before the step. 41 and 38 of them are clock nets with the
+  tree's non-default rule, whose wires a new router session reads as too close to their own pins and rails
+  under the rule and rips up (run eco-5); the merged splits count among the first step's though their metal
+  is the same; the rest are neighbours that the router moved while it mended the changed nets. The metal
+  fix takes the rule off for its route and gives such nets their wire data back (below); the flow's ECO
+  steps do not yet.
+* Release 1.1's stages were built at 613c2fd and signed off at 551ddcd, which differs in `signoff/pending`
+  and in files that no stage reads; a clean `make signoff` of a commit with the row already removed has not
+  been run. The comment in `flow/rbc_lib.tcl` at `open_corner` that 613c2fd carries credits the 5.8 ps to
+  loading both corners; run refpin-1 shows that reading the constraints first was the cause, and a later
+  commit corrects the comment.
 
 ## Release 1.1.1
 
 Release 1.1.1 is a metal-only fix of release 1.1 (specification, section Metal fixes; integration notes,
 section Release 1.1.1): ID bits 15:8 read 0x02, and LOG_STATUS bit 4 reads 1 while the failure log holds
-LOG_DEPTH entries. It is in progress and has no layout yet.
+LOG_DEPTH entries. It is in progress: its route now closes and its sign-off has run once, as a trial on
+release-9's layout (run eco-5), but it has not yet been made on release 1.1's final layout.
 
 * The RTL, reference model, testbench and interface specification change as `eco/rbc-1.1.1.patch`, which
   `make eco-src` applies to a copy in `build/eco/src`. The patched bench passes on the patched RTL (design
@@ -136,13 +153,27 @@ LOG_DEPTH entries. It is in progress and has no layout yet.
   core spare cluster (`spare_core_35`). On the spare trial's routed database the edited netlist, before
   routing, passed sign-off's equivalence check against the patched RTL synthesized afresh and its frozen
   check.
-* `make eco-base` compares the rebuilt release 1.1 GDS with the committed digest layer by layer (all 44
-  records the same on release-9's GDS; release-10's digest equals the committed one), and `signoff/rbc_eco.toml` holds the fix to the same
-  locked limits with a frozen table (ports, pins, pin order, outline, clock tree, placement, base layers)
-  and goals of no cell added, removed, moved or resized and at most 17 rerouted nets.
-* Open: the route of the 17 touched nets on release 1.1's final database does not converge. Its first
-  pass leaves 141 violations and the following passes 76 (34 M1 and 42 M2 spacing), with the fill in place
-  and without it (run eco-4), so the fix has no routed layout, and its sign-off has not run.
+* `make eco-base` compares the rebuilt release 1.1 GDS with the committed digest layer by layer, and
+  `signoff/rbc_eco.toml` holds the fix to the same locked limits with a frozen table (ports, pins, pin
+  order, outline, clock tree, placement, base layers) and goals of no cell added, removed, moved or resized
+  and at most 17 rerouted nets. The committed digest is now release-11's, the layout that release 1.1 is;
+  the trial below ran against release-10's digest, which described release-9's layout.
+* The route: all 76 violations that stalled run eco-4 lie on the 42 clock nets with the tree's
+  non-default rule, none on a touched net. `eco/metal_fix.tcl` takes the rule off for the route and puts it
+  back after, and `eco/restore_wires.py` gives every untouched net whose metal the router left as it was
+  the start's wire data again. On release-9's layout the route then closed in two passes (65, then 0
+  violations, 14 min), and the wire diff counts only the 17 touched nets (6 added, 11 rewired).
+* The trial's sign-off (`signoff run signoff/rbc_eco.toml` on release-9's layout, run eco-5) passed 28
+  checks: frozen, goals (0 cells added, removed, moved or resized, 17 nets rerouted), equivalence with the
+  patched RTL synthesized afresh, the patched bench on the fix's netlist, gate simulation, DRC, LVS, IR and
+  the rest. It failed slack, with release-9's own hold miss in shift at FF (-1.4 ps, the item that release
+  1.1 fixes), and record, since `runs/signoff.csv` has no row for the fix yet. Only metal and via layers
+  differ from the start (M1 to M7, V1 to V6).
+* Open: the fix has not been made on release 1.1's final layout, so it has no sign-off there, no row in
+  `runs/signoff.csv` (its first run there needs `--record`) and no hand-off views of its own; the next step
+  is `make eco-views` and `signoff run signoff/rbc_eco.toml --record` on release-11's build.
+* A weakness of the route's method: the new wires keep the deck's spacing to the clock wires, not the
+  clock rule's double spacing (sign-off holds nets with a non-default rule to the LEF's spacing too).
 * Weaknesses of the patched bench: `rbc_test_tb` reads LOG_STATUS only with one entry, where bit 4 is 0 in
   both releases; no run fills the log before a ring reset, or fails and pops in the same cycle with the log
   full; only LOG_DEPTH 5 is run; two expectations (LOG_STATUS after the core reset, and after the resets
