@@ -221,10 +221,10 @@ proc open_corners {stage} {
 }
 
 # Opens a stage with one corner alone, as sign-off times each corner in a session of its own. The port
-# budgets count from the register nearest the mean clock arrival; with several corners loaded, that is the
-# register nearest the mean at all of them at once, which can be another than sign-off's: on release 1.1's
-# layout its fast-corner arrival came 5.8 ps after sign-off's reference, which hid port hold misses at FF. The
-# parasitics are read before the constraints, as sign-off reads them, since the choice follows the delays.
+# budgets count from the register nearest the mean clock arrival, picked when the constraints are read, so
+# the caller reads the parasitics first, as sign-off does: picked before them, on release-10's layout, the
+# register came 5.8 ps after sign-off's reference at FF, which hid port hold misses there. With several
+# corners loaded the pick is the register nearest the mean at all of them at once (0.16 ps off there).
 proc open_corner {stage corner} {
   load_corners $::build_dir/$stage.odb [list $corner]
 }
