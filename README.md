@@ -134,8 +134,9 @@ Open:
 * Release 1.1's stages were built at 613c2fd and signed off at 551ddcd, which differs in `signoff/pending`
   and in files that no stage reads; a clean `make signoff` of a commit with the row already removed has not
   been run. The comment in `flow/rbc_lib.tcl` at `open_corner` that 613c2fd carries credits the 5.8 ps to
-  loading both corners; run refpin-1 shows that reading the constraints first was the cause, and a later
-  commit corrects the comment.
+  loading both corners; run refpin-1 shows that reading the constraints first was the cause, and commit
+  1ea99f1 corrects the comment. That changes the flow library's content, so a build made before it redoes
+  every stage (with the same results, since only a comment differs).
 
 ## Release 1.1.1
 
