@@ -136,7 +136,7 @@ Open:
   been run. The comment in `flow/rbc_lib.tcl` at `open_corner` that 613c2fd carries credits the 5.8 ps to
   loading both corners; run refpin-1 shows that reading the constraints first was the cause, and commit
   1ea99f1 corrects the comment. That changes the flow library's content, so a build made before it redoes
-  every stage (with the same results, since only a comment differs).
+  every stage (only a comment differs; that rebuild has not been run).
 
 ## Release 1.1.1
 
