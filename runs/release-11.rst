@@ -24,7 +24,9 @@ Layout
 Every stage database up to ``5_2_eco.odb`` equals release-10's (and
 release-9's) byte for byte, as the flow before the second ECO step is
 unchanged (``5_2_eco.odb`` 8daa580877f91668; the detailed route's passes
-repeat release-10's counts). The second ECO step now picks
+repeat release-10's counts). The SHA-256 prefixes of the two stages that
+differ are ``5_3_eco.odb`` 5ebbffbb2ce6722e and ``6_final.odb``
+5ae5205e87eb18c4. The second ECO step now picks
 ``u_fail_log.g_entry[2].entry_data_high[326]`` as the ``scan_clk``
 reference and reads hold at FF alone as -10.7 ps (TNS -269.4 ps) before its
 repair, against -16.4 ps with both corners loaded in release-10, so it
@@ -156,7 +158,19 @@ Every item of the release bars held: the design's own bench alone catches
 ``mutant_survivors`` row). The record check passed against
 ``runs/signoff.csv`` without a new ``--record``.
 
-OWN_SCRIPTS
+Release-11's own ``make signoff`` at 613c2fd ended at 06:39 with ``make
+signoff: FAIL``: its sign-off run (06:11 to 06:33) passed 28 checks and
+failed slack on the stale pending row alone (``fail pending/hold/shift/FF:
+nothing fails under the pending row rbc:slack:hold/shift/FF: remove the
+row``; every timing item passed), and every one of the project's own scripts
+passed: ``scan_shift`` (16 chains, 13,429 flops, 2,684 shift cycles),
+``occ_pulse``, ``four_state``, ``clock_tree`` (link 257.7 and core 285.7 ps
+late in func and capture, 298.5 and 320.3 ps in shift, skew 51.5 and
+62.6 ps), ``capture_masks`` (561 bits differ, all on the list of 1,937), the
+mutant-93 proof, the SLVT share (1,118 of 51,861 cells, 2.2%), the flow and
+floorplan checks (``ci-flow``) and ``views`` (15 of 15 items, the west pins
+in the LEF and the pin order view the same). A clean ``make signoff`` of a
+commit with the row already removed has not been run.
 
 Worst paths
 -----------

@@ -63,9 +63,9 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a 
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-11b, 551ddcd |
 | mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all and 90.0% of control by the design's own bench alone, at the release bars | release-11b, 551ddcd |
 | spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,197 cells in 63 clusters, 140.5 um2 (1.67%), every register within 19.9 um (reach 20 um) | release-11, 613c2fd |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | PENDING_R11 |
-| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | PENDING_R11 |
-| hand-off views | every item, with a manifest | 15 of 15 items, views check passing | PENDING_R11 |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-11, 613c2fd |
+| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-11, 613c2fd |
+| hand-off views | every item, with a manifest | 15 of 15 items, views check passing | release-11, 613c2fd |
 
 ## Closed and open
 
