@@ -159,7 +159,7 @@ Every item of the release bars held: the design's own bench alone catches
 ``runs/signoff.csv`` without a new ``--record``.
 
 Release-11's own ``make signoff`` at 613c2fd ended at 06:39 with ``make
-signoff: FAIL``: its sign-off run (06:11 to 06:33) passed 28 checks and
+signoff: FAIL``: its sign-off run passed 28 checks and
 failed slack on the stale pending row alone (``fail pending/hold/shift/FF:
 nothing fails under the pending row rbc:slack:hold/shift/FF: remove the
 row``; every timing item passed), and every one of the project's own scripts
