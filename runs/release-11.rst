@@ -9,7 +9,10 @@ four threads, the other back-end stages on eight and detailed routing on
 fourteen. The run was paused twice in its clock tree stage (02:16 to 02:42
 and 02:44 to 03:03, SIGSTOP and SIGCONT on the stage's process) while the
 metal fix's route trials of run eco-5 had the machine; a pause changes no
-result, since each stage runs at a fixed thread count.
+result, since each stage runs at a fixed thread count. Beside it ran the
+second ECO step's trial of run refpin-1 (to 02:10), the metal fix's sign-off
+trial of run eco-5 (03:16 to 03:48), the ``--release`` runs below (from
+05:39) and CI (run ci-11, from 06:12). The run ended at 06:39.
 
 613c2fd differs from release-10's 73d3663 in the flow only (run refpin-1):
 the second ECO step repairs shift hold with the fast corner alone and the
