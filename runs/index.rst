@@ -785,3 +785,15 @@ figure.
      - ``--release`` on release-11's build at 551ddcd, which removes that
        row and changes no stage input: SIGNOFF PASS, 29 checks, mutants
        93.3% and 90.0% by the design's own bench (record: release-11)
+   * - ci-11
+     - 1ea99f1
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - CI on a fresh clone with an empty HOME, at low priority beside
+       release-11's sign-off and own scripts: passed in 2,108 s, the metal
+       fix's patched design and bench included
