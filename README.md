@@ -30,8 +30,9 @@ fill) with the cells coloured by unit and the spares in yellow; the congestion m
 
 Release-10 (73d3663, the first candidate for 1.1) missed one hold item by 1.2 ps in shift at FF; run
 refpin-1 traced it to the flow reading its constraints before the parasitics, so that its port budgets
-counted from another register than sign-off's. The commits after 551ddcd add records and this README, and
-release 1.1.1, a metal-only fix of release 1.1 (section Release 1.1.1).
+counted from another register than sign-off's. The commits after 551ddcd add records and this README, a
+comment correction in the flow library (1ea99f1), and release 1.1.1, a metal-only fix of release 1.1 (section
+Release 1.1.1).
 
 ## Targets and measured results
 
