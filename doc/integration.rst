@@ -81,7 +81,8 @@ The following rules keep the block's checks correct at full rate:
   block needs this time to register the tag on the link side (the
   specification, section Issue queue).
 * The link layer must deliver every beat of a request within two epochs
-  of the request's acceptance (2,048 ns with the reset value of TIMEOUT).
+  of the request's acceptance, at the shortest epoch length set since then
+  (2,048 ns with the reset value of TIMEOUT).
   A beat that arrives later may merge into a later request on the same tag
   once the tag has been returned.
 * After a link reset, the link layer must deliver no beat of a request that

@@ -578,10 +578,11 @@ reset behind it is asserted.
        cycles (4,096 cycles, about 3.9 us, with the reset value), so the
        first request can be transferred at core edge 4E + 4 (edge 4,100
        with the reset value). Beats that arrive meanwhile are counted in
-       UNEXPECTED. If ``rst_link_n`` was asserted during the core reset and
-       rose no later than ``rst_core_n``, this wait is left out and the
-       first request can be transferred at core edge 4. The configuration
-       is kept.
+       UNEXPECTED. If the core sees ``rst_link_n`` asserted during the core
+       reset or during this wait, the wait is left out or ends there, and
+       ``req_ready`` rises as the ``rst_link_n`` row gives (the first
+       request can be transferred at core edge 4 if ``rst_link_n`` rose no
+       later than ``rst_core_n``). The configuration is kept.
    * - ``rst_ring_n``
      - ``ring_out_valid`` is low and frames are lost. Checking goes on with
        the same key.
@@ -655,4 +656,5 @@ Concurrent requests
    * - a ring request while the ring node's access is in the core and the
        core or the ring enters reset
      - The order is free. The access may or may not take effect. Its answer
-       carries the error bit, or is lost if the node itself is in reset.
+       carries the error bit unless the core completed the access before
+       the reset, or is lost if the node itself is in reset.

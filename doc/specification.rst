@@ -55,14 +55,22 @@ setting from the core to the link, and the reset synchronizers. The
 crossings are described in section Units and pipeline.
 
 While no reset is asserted, ``clk_core`` may stop, held low, for any length
-of time, provided no register access is made over the ring meanwhile. The
-completion port goes on within its credits, no done event is lost, and
-checking resumes when the clock does. A tag that times out while ``clk_core``
-is stopped is returned that much later. A ring access during the stop is
-answered with an error, because the core does not acknowledge it in time, but
-is carried out by the core when its clock resumes, so it is not allowed. ``clk_link`` must run whenever
-the TIMEOUT register is written, because two writes while it is stopped can
-cancel each other in the toggle synchronizer.
+of time, provided no register access is made over the ring meanwhile. It may
+stop only from the second core edge after the last request transfer, because
+the issue notice is pushed at that edge. The completion port goes on within
+its credits, no done event is lost, and checking resumes when the clock does.
+A tag that is due to time out while ``clk_core`` is stopped is returned that
+much later, and it times out only after the clock resumes if the done queue is
+too full for its timeout event (section Timeouts and quarantine). A ring access
+during the stop is answered with an error, because the core does not
+acknowledge it in time, but is carried out by the core when its clock
+resumes, so it is not allowed.
+
+``clk_link`` may also stop, held low, while no reset is asserted. Epochs
+count running link cycles, and a request accepted while it is stopped needs
+23 ns after the restart before its first beat (section Issue queue).
+``clk_link`` must run whenever the TIMEOUT register is written, because two
+writes while it is stopped can cancel each other in the toggle synchronizer.
 
 Each fast domain has its own clock controller (``u_occ_link`` and
 ``u_occ_core``, module ``rbc_occ``) at the root of its tree. In mission mode
@@ -221,7 +229,8 @@ log.
      - a beat carries DWs beyond the request length or beyond buffer DW 31.
        Those DWs are dropped.
    * - bad status
-     - a beat has a nonzero completion status (see Error completions).
+     - a beat has a nonzero completion status (see Error completions). Such
+       a beat sets no flag other than bad status.
    * - length mismatch
      - the request length in a beat's header differs from the issued length.
        The beat is merged against the issued length.
@@ -253,7 +262,12 @@ at the third tick after its issue notice, which is between two and three
 epochs after it. The timeout is carried by a timeout event that enters L1 in
 an empty slot, like a beat, so that it is ordered with the beats of its tag.
 While a timeout event waits for its slot, no credits are returned, which
-guarantees an empty slot within 16 cycles plus the credit loop.
+guarantees an empty slot within 16 cycles plus the credit loop. A timeout
+event, for an expiry or a release from quarantine, enters L1 only while the
+done queue has more than 20 free entries as the link side sees them, so while
+``clk_core`` is stopped with the queue that full, tags time out only after it
+resumes. A tag whose expiry waits stays outstanding meanwhile, and its beats
+still merge.
 
 When a tag times out it stops being outstanding and is quarantined, and its
 age starts again. Beats that arrive for a quarantined tag are unexpected
@@ -287,8 +301,9 @@ reset. After the reset the request port stays closed for one timeout
 interval (four times the epoch length, counted in core cycles, which is
 longer than three link epochs). Beats of the old requests that arrive
 meanwhile are unexpected, so they cannot merge into a reissued tag. The
-wait is left out when the link was reset during the core reset, because the
-link layer then drops the old requests with its own reset.
+wait is left out, or ends, when the core sees the link reset asserted during
+the core reset or the wait, because the link layer drops every request
+accepted before a link reset.
 
 A ring reset alone clears the ring node and the core's half of the ring
 handshake. The configuration, the counters and the failure log are kept,
@@ -869,6 +884,11 @@ most four notices ahead. The link layer must therefore leave 12 ns between
 a request's acceptance and its first beat, which is far below any link round
 trip.
 
+While ``clk_link`` is stopped, up to 16 notices wait in the queue, and the
+last of them has 15 ahead of it. By the same terms it takes effect at most
+1.88 + 3 + 1 + 1 + 15 = 21.9 ns after the clock restarts, so a request
+accepted during the stop needs 23 ns after the restart before its first beat.
+
 Done queue
 ~~~~~~~~~~
 
@@ -896,15 +916,18 @@ and the credit register), so the link layer and the abutment may take up to
 
 While a timeout event waits for an empty slot, credits are withheld. The
 link layer then runs out of credits after at most 16 beats, so the slot
-arrives within 16 cycles plus the credit loop, at most 32 link cycles. This
-delay is small against an epoch.
+arrives within 16 cycles plus the credit loop, at most 32 link cycles.
+Timeout events enter L1 at most one per three link cycles, and credits stay
+held until the last has entered. An offer lasts one cycle and is not renewed
+while the taken event is in L0. When many tags time out at one tick, credits
+can thus stay held for more than two epochs at a short epoch length.
 
 Verdict latency
 ~~~~~~~~~~~~~~~
 
 The verdict latency is counted in core cycles from the ``clk_link`` edge that
-samples the final beat's ``cpl_valid`` to the ``clk_core`` edge at which
-``ret_valid`` is high, without contention.
+samples the final beat's ``cpl_valid`` to the first ``clk_core`` edge that
+samples ``ret_valid`` high, without contention.
 
 .. list-table::
    :header-rows: 1
@@ -912,17 +935,23 @@ samples the final beat's ``cpl_valid`` to the ``clk_core`` edge at which
 
    * - Segment
      - Core cycles
-   * - L0 to the push in L3 (4 link cycles)
-     - 4.25
-   * - done queue write pointer crossing (up to one cycle of phase and two
-       synchronizer stages)
-     - at most 3
-   * - registered not-empty flag and C0 to C7
+   * - L0 to the done queue push at the end of L3 (3 link cycles)
+     - 3.19
+   * - done queue write pointer crossing (up to one cycle of phase to the
+       first synchronizer stage and one to the second)
+     - at most 2
+   * - registered not-empty flag
+     - 1
+   * - C0 to C7
      - 8
+   * - second C2 cycle of a tag longer than 16 DWs
+     - 1
+   * - edge that samples ``ret_valid``
+     - 1
    * - total
-     - at most 15.25, so 16 at most
+     - at most 16.19, so 17 at most
 
-The limit is 20 core cycles, so the margin is 4 cycles. The latency is
+The limit is 20 core cycles, so the margin is 3 cycles. The latency is
 measured in run ``test=latency`` (FIGURE verdict_latency_cycles).
 
 Minimum reset length
