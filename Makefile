@@ -122,8 +122,7 @@ model:
 	model/run.sh
 
 # The whole sign-off of the final layout: the command, then the project's own scripts. Every part runs, and
-# the target fails if any of them does. Release 1.1.1's metal fix has its own target, make signoff-eco
-# (eco/eco.mk), which starts from this build's final layout.
+# the target fails if any of them does.
 signoff: $(B)/6_final.odb final-timing views pictures
 	@status=0; \
 	signoff run signoff/rbc.toml || status=1; \
@@ -144,4 +143,3 @@ clean-flow:
 FORCE:
 
 include flow/backend.mk
-include eco/eco.mk

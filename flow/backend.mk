@@ -100,9 +100,10 @@ views: $(B)/6_final.odb $(CAPTURE_MASK_STEP)
 	$(call run,views_lef,VIEW=lef $(BACKEND) flow/views.tcl)
 	$(call run,views_spares,VIEW=spares $(BACKEND) flow/views.tcl)
 	@grep -E "^views: " $(B)/views_spares.log
-	@for mode in func shift capture; do \
-	  VIEW=sdc MODE=$$mode $(BACKEND) flow/views.tcl > $(B)/views_sdc_$$mode.log 2>&1 || { tail -n 20 $(B)/views_sdc_$$mode.log; exit 1; }; \
-	done
+	@for mode in func shift capture; do for corner in SS TT FF; do \
+	  log=$(B)/views_sdc_$${mode}_$$corner.log; \
+	  VIEW=sdc MODE=$$mode CORNER=$$corner $(BACKEND) flow/views.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done; done
 	@for corner in SS TT FF; do \
 	  VIEW=liberty CORNER=$$corner $(BACKEND) flow/views.tcl > $(B)/views_liberty_$$corner.log 2>&1 || { tail -n 20 $(B)/views_liberty_$$corner.log; exit 1; }; \
 	done

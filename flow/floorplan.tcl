@@ -68,7 +68,8 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set column_bottom [expr {$core_top - $column_height}]
 
-# The channel registers grow by 1.6 with scan and buffers, and fill the channel to 60%.
+# The channel registers grow by 1.6 with scan and buffers, and are given room at 60%. Global placement
+# holds back the other logic that it would add beside them.
 set channel_width [snap [expr {max(6.0, $channel_area * 1.6 / 0.6 / $column_height)}] $site_width]
 set link_area 0.0
 foreach inst [dict get $registers link] {
@@ -78,8 +79,8 @@ foreach inst [dict get $registers link] {
 set register_area [expr {$swapped * [microns [$plain_master getWidth]] * [microns [$plain_master getHeight]]}]
 set logic_ratio [expr {$cell_area / $register_area}]
 set west_width [snap [expr {max(12.0, ($link_area * $logic_ratio - $channel_area) / 0.6 / $column_height)}] $site_width]
-puts [format "regions: west strip %.2f um, channel %.2f um, column height %.2f um, south band %.2f um" \
-  $west_width $channel_width $column_height [expr {$column_bottom - $margin}]]
+puts [format "regions: west strip %.2f um, channel %.2f um (registers %.1f um2), column height %.2f um, south band %.2f um" \
+  $west_width $channel_width $channel_area $column_height [expr {$column_bottom - $margin}]]
 
 # bank columns
 set even_x [expr {$margin + $west_width + $macro_halo}]

@@ -8,7 +8,14 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 
+# Every bank pin faces the bank interface channel, so the placer fills it past the placement density (66.3%
+# in run fp-1). A partial blockage holds it near 55% in global placement alone, since the detailed placer
+# would take it for a hard one.
+lassign [dict get [floorplan_regions] channel] x0 y0 x1 y1
+set channel_blockage [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+$channel_blockage setMaxDensity 85
 global_placement -timing_driven -density $placement_density
+odb::dbBlockage_destroy $channel_blockage
 
 # clock roots at the centre of their registers
 # The placer pulls each controller's multiplexer to the scan_clk pin, and its own flops to the test pins.

@@ -4,10 +4,10 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # Hand-off views of the final layout for chip integration, each written in a session of its own:
-# VIEW=lef writes the abstract and the west edge pin order; VIEW=spares the spare cells; VIEW=sdc with MODE=func, shift or capture writes
-# that mode's constraints as the tool reads them, in one file; VIEW=liberty with CORNER=SS, TT or FF writes
-# the block's timing view at that corner in mission mode, since with several corners loaded a view can take
-# another corner's delays.
+# VIEW=lef writes the abstract and the west edge pin order; VIEW=spares the spare cells; VIEW=sdc with MODE=func, shift or capture
+# and CORNER=SS, TT or FF writes that mode's constraints as the tool reads them at that corner, in one file;
+# VIEW=liberty with CORNER writes the block's timing view at that corner in mission mode, since with several
+# corners loaded a view can take another corner's delays.
 set view $::env(VIEW)
 set_thread_count $threads
 suppress_message STA 1212
@@ -105,25 +105,25 @@ if {$view eq "spares"} {
   exit
 }
 
-if {$view eq "sdc"} {
-  set mode $::env(MODE)
-  foreach vt $vt_flavors {
-    foreach lib [stdcell_libs $vt SS] { read_liberty $lib }
-  }
-  foreach lib $macro_libs { read_liberty $lib }
-  set ::clock_tree_built 1
-  read_sdc constraints/rbc_$mode.sdc
-  write_sdc -no_timestamp $view_dir/${top}_$mode.sdc
-  puts "views: $view_dir/${top}_$mode.sdc"
-  exit
-}
-
 set corner $::env(CORNER)
 foreach vt $vt_flavors {
   foreach lib [stdcell_libs $vt $corner] { read_liberty $lib }
 }
 # The macros have a typical view only, which serves at every corner.
 foreach lib $macro_libs { read_liberty $lib }
+
+# The port budgets count from the register nearest the mean clock arrival, picked when the constraints are
+# read, so the parasitics come first, as sign-off reads them at each corner.
+read_spef $build_dir/6_final.spef
+
+if {$view eq "sdc"} {
+  set mode $::env(MODE)
+  set ::clock_tree_built 1
+  read_sdc constraints/rbc_$mode.sdc
+  write_sdc -no_timestamp $view_dir/${top}_${mode}_$corner.sdc
+  puts "views: $view_dir/${top}_${mode}_$corner.sdc"
+  exit
+}
 
 # The ports' driving cells are left out: the timing model would count them into every arc from an input,
 # and the integrator's own drivers come on top.
@@ -132,6 +132,5 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/rbc_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
 puts "views: $view_dir/${top}_$corner.lib"

@@ -200,7 +200,7 @@ foreach {name box} [floorplan_regions] {
   lassign [region_fill $box] used free
   set fill [expr {100.0 * $used / max(1e-9, $free)}]
   puts [format "region %s: %.1f%%" $name $fill]
-  if {$fill < 40.0 || $fill > 70.0} { fail [format "region %s is %.1f%% full" $name $fill] }
+  if {$fill < 40.0 || $fill > 60.0} { fail [format "region %s is %.1f%% full" $name $fill] }
 }
 
 puts "check_floorplan: $failures failures"

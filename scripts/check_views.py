@@ -9,6 +9,10 @@ TOP = "rbc"
 # offsets are written to 1 nm, and the database unit is 1 nm
 OFFSET_TOLERANCE = 0.0005
 
+MODES = ("func", "shift", "capture")
+CORNERS = ("SS", "TT", "FF")
+PORT_DELAY = re.compile(r"^set_(input|output)_delay\b")
+
 
 class ViewError(Exception):
     pass
@@ -146,15 +150,38 @@ def pins(lef, pin_order):
     return 0
 
 
+# Every port budget of a written SDC view must count from a register's clock pin, one pin for each clock.
+def reference_pins(path):
+    pins = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not PORT_DELAY.match(line):
+            continue
+        clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", line)
+        if not clock:
+            raise ViewError(f"{path}:{number}: a port delay without a clock")
+        pin = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", line)
+        if not pin:
+            raise ViewError(f"{path}:{number}: a port delay on {clock.group(1)} without -reference_pin")
+        pins.setdefault(clock.group(1), set()).add(pin.group(1))
+    if not pins:
+        raise ViewError(f"no port delay in {path}")
+    for clock, found in pins.items():
+        if len(found) != 1:
+            raise ViewError(f"{path}: {clock} has {len(found)} reference pins ({', '.join(sorted(found))})")
+    return {clock: found.pop() for clock, found in pins.items()}
+
+
 def items(capture_masks):
     listed = [
         ("GDS", f"{TOP}.gds", "6_final.def and the kit's cell GDS", "-", "-", "flow/final.tcl, KLayout def2stream"),
         ("netlist", f"{TOP}.v", "6_final.odb, chains stitched", "-", "-", "flow/final.tcl, write_verilog"),
         ("SPEF", f"{TOP}.spef", "6_final.odb", "one rule set", "-", "flow/final.tcl, extract_parasitics"),
     ]
-    for mode in ("func", "shift", "capture"):
-        listed.append((f"SDC {mode}", f"{TOP}_{mode}.sdc", f"6_final.odb, constraints/rbc_{mode}.sdc", "SS", mode,
-                       "flow/views.tcl, write_sdc"))
+    for mode in MODES:
+        for corner in CORNERS:
+            listed.append((f"SDC {mode} {corner}", f"{TOP}_{mode}_{corner}.sdc",
+                           f"6_final.odb, 6_final.spef, constraints/rbc_{mode}.sdc", corner, mode,
+                           "flow/views.tcl, write_sdc"))
     listed.append(("LEF", f"{TOP}.lef", "6_final.odb", "-", "-", "flow/views.tcl, write_abstract_lef"))
     for corner in ("SS", "TT", "FF"):
         listed.append((f"Liberty {corner}", f"{TOP}_{corner}.lib", "6_final.odb, 6_final.spef", corner, "func",
@@ -202,6 +229,18 @@ def manifest(view_dir, build, capture_masks, capture_required):
     except (ViewError, OSError) as error:
         checks.append(f"west edge pins: not compared ({error})")
         problems = [error]
+    references = []
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{TOP}_{mode}_{corner}.sdc"
+            try:
+                for clock, pin in sorted(reference_pins(view_dir / name).items()):
+                    references.append(f"{name}  {clock}  {pin}")
+            except (ViewError, OSError) as error:
+                references.append(f"{name}  not read ({error})")
+                print(f"manifest: FAIL, SDC view not read ({error})")
+                problems.append(error)
+    checks.append(f"SDC reference pins: {len(references)} listed below")
     pulse = view_dir / f"{TOP}_pulse_report.txt"
     result = [line for line in pulse.read_text().splitlines() if line.startswith("occ_pulse:")] \
         if pulse.is_file() else []
@@ -212,7 +251,9 @@ def manifest(view_dir, build, capture_masks, capture_required):
     lines = [f"# written by scripts/check_views.py for the views of {build}/6_final.odb", ""]
     for row in [heads] + rows:
         lines.append("  ".join(f"{field:<{width}}" for field, width in zip(row, widths)) + "  " + row[-1])
-    lines += ["", "checks"] + [f"  {check}" for check in checks] + ["", "sha256"] + [f"  {line}" for line in sums]
+    lines += ["", "checks"] + [f"  {check}" for check in checks]
+    lines += ["", "SDC reference pins (file, clock, pin)"] + [f"  {line}" for line in references]
+    lines += ["", "sha256"] + [f"  {line}" for line in sums]
     (view_dir / "MANIFEST").write_text("\n".join(lines) + "\n")
 
     status = 0

@@ -40,13 +40,14 @@ floorplan_check() {
   (cd "$root" && BUILD_DIR=$out/$1 openroad -no_init -exit scripts/check_floorplan.tcl)
 }
 
-for case in macro_orientation pin_side pin_swap chain_cross; do
+for case in macro_orientation pin_side pin_swap chain_cross region_full; do
   damaged $case || continue
   case $case in
     macro_orientation) pattern="FAIL u_cov.u_macro is R0" ;;
     pin_side) pattern="FAIL pin req_valid is on the west edge" ;;
     pin_swap) pattern="FAIL west edge order differs at position 261: cpl_header\\[4\\] where cpl_header\\[3\\] belongs" ;;
     chain_cross) pattern="FAIL chain 0 crosses domains" ;;
+    region_full) pattern="FAIL region channel is 6[5-9]\\.[0-9]% full" ;;
   esac
   expect $case "$pattern" floorplan_check $case
 done

@@ -77,6 +77,21 @@ switch $::env(DAMAGE) {
       if {[incr count] > 18000} break
     }
   }
+  region_full {
+    # east region cells moved to the middle of the bank interface channel until it is 65% full
+    set box [dict get [floorplan_regions] channel]
+    lassign $box x0 y0 x1 y1
+    set east [dict get [floorplan_regions] east]
+    lassign [region_fill $box] used free
+    foreach inst [[block] getInsts] {
+      if {$used > 0.65 * $free} break
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [centre $inst] x y
+      if {$x < [lindex $east 0] || $y < [lindex $east 1]} continue
+      $inst setLocation [dbu [expr {($x0 + $x1) / 2}]] [dbu $y]
+      set used [expr {$used + [master_area $inst]}]
+    }
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }
