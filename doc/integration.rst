@@ -358,9 +358,10 @@ Hand-off
 session of its own, and writes ``MANIFEST`` beside them with the source and
 checksum of each file. ``make signoff`` builds them from a clean checkout
 together with the whole flow. The step fails when the LEF and the pin order
-view disagree on a west pin, when the pulse report fails, when the
-capture mask list is missing, or when a register lies more than 23 um from a
-spare cluster of its domain.
+view disagree on a west pin, when an SDC file has a port delay without a
+reference pin, when the pulse report fails, when the capture mask list is
+missing, or when a register lies more than 23 um from a spare cluster of its
+domain.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +389,13 @@ spare cluster of its domain.
      - ``rbc.spef``
      - extracted parasitics of the final layout
    * - SDC
-     - ``rbc_func.sdc``, ``rbc_shift.sdc``, ``rbc_capture.sdc``
+     - ``rbc_MODE_CORNER.sdc`` for MODE ``func``, ``shift`` and
+       ``capture`` and CORNER ``SS``, ``TT`` and ``FF``
      - constraints for mission, shift and capture, each mode written out in
-       one file as the timer reads it
+       one file at each corner as the timer reads it after the final SPEF,
+       so that every port budget counts from the register that sign-off
+       takes as reference at that corner (``MANIFEST`` names it for each
+       clock). The block is timed at a corner with that corner's files.
    * - west edge pin order
      - ``rbc_west_pins.txt``
      - every west pin from north to south with its layer and offset, as in
@@ -425,30 +430,8 @@ timing.
 Release 1.1.1
 -------------
 
-Release 1.1.1 is a metal-only fix of release 1.1 (the specification's
-section Metal fixes). Two register values change, as the interface
-specification of 1.1.1 gives them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Register
-     - Release 1.1
-     - Release 1.1.1
-   * - ID (0x000)
-     - 0x5242_01nn
-     - 0x5242_02nn, bits 15:8 give the revision of the metal fix
-   * - LOG_STATUS (0x00B)
-     - bits 3:0 entries held
-     - bits 3:0 as before, bit 4 reads 1 while the log holds LOG_DEPTH
-       entries
-
-The ports, pins, outline, clock trees, cells and base layers are those of
-release 1.1, so the LEF, the SDC files and the pin order view of 1.1 stand.
-``make eco-views`` builds the fix's own items into ``build/eco/views``: the
-GDS, netlist and SPEF of the fixed layout, the list of edits and of the nets
-that they touch, and ``rbc_mask_changes.txt``, which compares the fixed GDS
-with release 1.1's per-layer digest layer by layer and names the metal and
-via layers that differ. The step fails if a base layer differs. The Liberty
-views of 1.1 are not written again for the fix.
+Release 1.1.1 is a metal-only fix of release 1.1's layout (the
+specification's section Metal fixes), which reads 0x5242_02nn in ID and
+sets LOG_STATUS bit 4 while the failure log holds LOG_DEPTH entries. It was
+not released, and it does not apply to release 1.2, whose layout is new.
+Its patch and scripts are kept in ``eco/``.

@@ -671,7 +671,7 @@ A functional change after release is made on the released base layers. The
 RTL, the flow and the documents of the release stay as they are, so that
 the flow still rebuilds the released database. The RTL, reference model,
 testbench and interface specification change as a patch in ``eco/``, which
-``make eco-src`` applies to a copy in ``build/eco/src``. The patched RTL is
+is applied to a copy of the sources. The patched RTL is
 synthesized as the release's was, and that netlist is the reference for
 equivalence. The layout change is a script on the release's final database
 that names each edit. It moves pins between nets and connects spare gates
@@ -693,8 +693,9 @@ ports, pins, pin order, outline, clock tree, placement and base layers of
 the release.
 
 Release 1.1.1 is the first such fix (ID revision 0x02, LOG_STATUS bit 4
-for a full log). It is made on release 1.1 by ``eco/metal_fix.tcl`` as
-follows.
+for a full log). It is made on release 1.1's layout by
+``eco/metal_fix.tcl`` as follows. It was not released, and it does not apply
+to release 1.2, whose layout is new.
 
 .. list-table::
    :header-rows: 1
@@ -1005,8 +1006,13 @@ The ten macros cover 2,715 um2 (eight of 8.36 x 33.6 um and two of
 6,245 um2. The macros fill 17% of the core at full density, which leaves
 the standard-cell area at an average of 47% over the remaining 13,285 um2.
 Each region is sized from the first synthesis so that none is above 60%,
-and the CI floorplan check holds them there. The core size is then fixed
-from the synthesized area at the freeze.
+and the CI floorplan check holds them there: it measures the standard cells
+and taps over the free rows of each region after global placement, and fails
+a region above 60% or below 40%. Every bank pin faces the bank interface
+channel, so the placer fills the channel past the placement density (66.3%
+with the density alone, run fp-1). Global placement therefore sets a partial
+blockage of 85% over the channel and removes it afterwards. The core size is
+then fixed from the synthesized area at the freeze.
 
 .. list-table::
    :header-rows: 1

@@ -797,3 +797,16 @@ figure.
      - CI on a fresh clone with an empty HOME, at low priority beside
        release-11's sign-off and own scripts: passed in 2,108 s, the metal
        fix's patched design and bench included
+   * - fp-1
+     - e18148e, b7a2fcf
+     - global placement, placement
+     - +8.4
+     - 0
+     - +7.5
+     -
+     -
+     - 56.8
+     - Region fill after global placement against the restored 60% limit:
+       release 1.1's flow puts the bank interface channel at 66.3%, a wider
+       channel gains a point, and a partial blockage of 85% in global
+       placement alone gives 53.7% (record: fp-1)
