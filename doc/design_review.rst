@@ -63,8 +63,9 @@ masks. Flow runs are named by their record in the run table.
      - serious
      - Narrower channel and west strip, columns flush with the north edge,
        failure log in the band under the columns, every region sized from
-       the first synthesis and held by the CI floorplan check.
-     - run place-depth5-4 (region fill) and the floorplan check in CI
+       the first synthesis and held at 60% by the CI floorplan check, with
+       a partial blockage over the channel in global placement.
+     - runs fp-1 and release-12 (region fill) and the floorplan check in CI
    * - R7
      - The grid has no layer joining M6 to M8, which are both horizontal, so
        the M9 pins reach nothing below M8.

@@ -358,10 +358,10 @@ Hand-off
 session of its own, and writes ``MANIFEST`` beside them with the source and
 checksum of each file. ``make signoff`` builds them from a clean checkout
 together with the whole flow. The step fails when the LEF and the pin order
-view disagree on a west pin, when an SDC file has a port delay without a
-reference pin, when the pulse report fails, when the capture mask list is
-missing, or when a register lies more than 23 um from a spare cluster of its
-domain.
+view disagree on a west pin, when an SDC file has no reference pin or a
+clock with port delays both with and without one, when the pulse report
+fails, when the capture mask list is missing, or when a register lies more
+than 23 um from a spare cluster of its domain.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +394,9 @@ domain.
      - constraints for mission, shift and capture, each mode written out in
        one file at each corner as the timer reads it after the final SPEF,
        so that every port budget counts from the register that sign-off
-       takes as reference at that corner (``MANIFEST`` names it for each
-       clock). The block is timed at a corner with that corner's files.
+       takes as reference at that corner (``MANIFEST`` names the reference
+       pins of each clock). The block is timed at a corner with that
+       corner's files.
    * - west edge pin order
      - ``rbc_west_pins.txt``
      - every west pin from north to south with its layer and offset, as in

@@ -150,7 +150,10 @@ def pins(lef, pin_order):
     return 0
 
 
-# Every port budget of a written SDC view must count from a register's clock pin, one pin for each clock.
+# Each port budget of a written SDC view counts from a register's clock pin, picked where the constraints
+# call at_mean_arrival, so a clock can have one pin for each call. A clock that reaches no register in the
+# mode (scan_clk in func) has none on any of its port delays, and a view written before the clock tree has
+# none at all.
 def reference_pins(path):
     pins = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -160,15 +163,15 @@ def reference_pins(path):
         if not clock:
             raise ViewError(f"{path}:{number}: a port delay without a clock")
         pin = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", line)
-        if not pin:
-            raise ViewError(f"{path}:{number}: a port delay on {clock.group(1)} without -reference_pin")
-        pins.setdefault(clock.group(1), set()).add(pin.group(1))
+        pins.setdefault(clock.group(1), set()).add(pin.group(1) if pin else None)
     if not pins:
         raise ViewError(f"no port delay in {path}")
     for clock, found in pins.items():
-        if len(found) != 1:
-            raise ViewError(f"{path}: {clock} has {len(found)} reference pins ({', '.join(sorted(found))})")
-    return {clock: found.pop() for clock, found in pins.items()}
+        if None in found and len(found) > 1:
+            raise ViewError(f"{path}: some port delays on {clock} have a reference pin and some have none")
+    if all(None in found for found in pins.values()):
+        raise ViewError(f"{path}: no port delay has a reference pin")
+    return {clock: sorted(pin for pin in found if pin) for clock, found in pins.items()}
 
 
 def items(capture_masks):
@@ -234,8 +237,9 @@ def manifest(view_dir, build, capture_masks, capture_required):
         for corner in CORNERS:
             name = f"{TOP}_{mode}_{corner}.sdc"
             try:
-                for clock, pin in sorted(reference_pins(view_dir / name).items()):
-                    references.append(f"{name}  {clock}  {pin}")
+                for clock, found in sorted(reference_pins(view_dir / name).items()):
+                    for pin in found or ["none, the clock reaches no register"]:
+                        references.append(f"{name}  {clock}  {pin}")
             except (ViewError, OSError) as error:
                 references.append(f"{name}  not read ({error})")
                 print(f"manifest: FAIL, SDC view not read ({error})")
