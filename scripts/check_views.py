@@ -271,13 +271,27 @@ def manifest(view_dir, build, capture_masks, capture_required):
     return status
 
 
+def sdc(paths):
+    status = 0
+    for path in paths:
+        try:
+            for clock, found in sorted(reference_pins(path).items()):
+                print(f"sdc: {path} {clock} {' '.join(found) or 'none'}")
+        except (ViewError, OSError) as error:
+            print(f"sdc: FAIL {error}")
+            status = 1
+    return status
+
+
 def main():
     arguments = sys.argv[1:]
     if len(arguments) == 3 and arguments[0] == "pins":
         return pins(*arguments[1:])
+    if len(arguments) >= 2 and arguments[0] == "sdc":
+        return sdc(arguments[1:])
     if len(arguments) == 5 and arguments[0] == "manifest" and arguments[4] in ("required", "optional"):
         return manifest(*arguments[1:4], arguments[4] == "required")
-    print("check_views: FAIL (usage: check_views.py pins LEF PIN_ORDER, or "
+    print("check_views: FAIL (usage: check_views.py pins LEF PIN_ORDER, check_views.py sdc SDC..., or "
           "check_views.py manifest VIEW_DIR BUILD_DIR CAPTURE_MASKS required|optional)")
     return 1
 

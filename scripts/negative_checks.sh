@@ -91,6 +91,17 @@ expect capture_drop "capture_masks: FAIL \(1 of [0-9]+ differing bits not on the
   env CAPTURE_DROP=1 CAPTURE_PATTERNS=16 CAPTURE_BUILD="$out/capture_drop" \
   "$root/scripts/capture_masks.sh" "$root/build/flow/6_final.odb"
 
+# SDC views without their reference pins, and with them taken off some port delays of a clock
+views=$root/build/flow/views
+mkdir -p "$out/sdc"
+sed -E 's/ -reference_pin \[get_pins \{[^}]+\}\]//' "$views/rbc_shift_FF.sdc" > "$out/sdc/no_reference.sdc"
+expect sdc_no_reference "sdc: FAIL .*no port delay has a reference pin" \
+  "${PYTHON_EXE:-python3}" "$root/scripts/check_views.py" sdc "$out/sdc/no_reference.sdc"
+awk '/set_input_delay/ && !done { sub(/ -reference_pin \[get_pins \{[^}]+\}\]/, ""); done = 1 } { print }' \
+  "$views/rbc_shift_FF.sdc" > "$out/sdc/mixed_reference.sdc"
+expect sdc_mixed_reference "sdc: FAIL .*some port delays on scan_clk have a reference pin and some have none" \
+  "${PYTHON_EXE:-python3}" "$root/scripts/check_views.py" sdc "$out/sdc/mixed_reference.sdc"
+
 if [ $missed -ne 0 ]; then
   echo "negative_checks: FAIL ($missed missed)"
   exit 1
