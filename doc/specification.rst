@@ -655,10 +655,11 @@ set in the middle of the range of 1% to 2% of the standard cell area
      - 1
      - 0.82%
 
-At a reach of 20 um the 63 clusters (1,197 cells, 140.5 um2) fall 10 in the
-west strip, 6 in the bank interface channel, 26 in the east region and 21 in
-the south band. The spares raise the utilization after global placement from
-56.8% to 57.5%. The flow stage ``4_2_spares`` inserts them and fails if a
+On release 1.2's global placement the reach of 20 um gives 59 clusters (19
+link, 39 core and 1 ring, 1,121 cells, 131.6 um2, 1.57% of the standard cell
+area), 8 in the west strip, 7 in the bank interface channel, 23 in the east
+region and 21 in the south band (run release-12). The spares raise the
+utilization after global placement from 56.8% to 57.5%. The flow stage ``4_2_spares`` inserts them and fails if a
 region gets no cluster. The hand-off list ``rbc_spares.txt`` gives each
 spare's instance, cell, domain, region and location on the final layout, and
 the views step fails if a register lies more than 23 um from a cluster of its
@@ -1037,7 +1038,36 @@ then fixed from the synthesized area at the freeze.
      - east of the west strip, 25.6 um tall
      - 2,150 um2
 
-The region fill and the utilization are measured in the placement run.
+Release 1.2 measures as follows (run release-12), each region's standard
+cells and taps over its free rows. The limit of 60% holds after global
+placement, where the check reads it. The clock trees, the spares and the
+repairs add 4.5 points of utilization after it, so the east region ends above
+60% on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - West strip
+     - Bank interface channel
+     - East region
+     - South band
+   * - after global placement (56.8% utilization)
+     - 46.2%
+     - 53.7%
+     - 55.3%
+     - 47.9%
+   * - after placement, spares included (57.7%)
+     - 48.3%
+     - 57.4%
+     - 56.0%
+     - 49.3%
+   * - final layout before fill (61.3%)
+     - 52.5%
+     - 59.6%
+     - 61.3%
+     - 52.1%
 
 Scan chain split
 ~~~~~~~~~~~~~~~~

@@ -810,3 +810,43 @@ figure.
        release 1.1's flow puts the bank interface channel at 66.3%, a wider
        channel gains a point, and a partial blockage of 85% in global
        placement alone gives 53.7% (record: fp-1)
+   * - ci-12
+     - b7a2fcf
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - CI on a fresh clone with an empty HOME, at low priority beside
+       release-12's first stages: passed in 851 s, with the floorplan check
+       at 60% (channel 53.7%) and without the metal fix's bench
+   * - release-12
+     - b7a2fcf, 02654cd
+     - sign-off
+     - +16.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 61.3
+     - Release 1.2 from a clean checkout: the channel's partial blockage in
+       global placement, both ECO steps at their first try; stopped before
+       the views at b7a2fcf, whose check would have failed correct files,
+       and at 02654cd make signoff redid no stage and passed, SIGNOFF PASS
+       with 29
+       checks, 21 of 21 views, every SDC reference pin equal to sign-off's
+       (record: release-12)
+   * - release-12b
+     - 02654cd
+     - sign-off, release bars
+     - +16.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 61.3
+     - ``--release`` on release-12's build: SIGNOFF PASS, 29 checks,
+       mutants 93.3% and 90.0% by the design's own bench (record:
+       release-12)

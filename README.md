@@ -4,107 +4,101 @@ Roskilde-RBC (`rbc`) is the split-completion reassembly checker for one x8 link 
 It collects the partial completions of up to 64 outstanding reads in eight register-file banks, checks each
 completed read against data regenerated from its address and seed, logs failures, and returns every tag to
 the request generator with a verdict. It is an ASAP7 block with four clocks (`clk_link` at 1.0 GHz, `clk_core`
-at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,900
+at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,600
 placed cells, closed in three modes (func, shift, capture).
 
-![final layout by unit, spare cells in yellow, run release-11](runs/release-11.png)
+![final layout by unit, spare cells in yellow, run release-12](runs/release-12.png)
 
-**Release 1.1 (commit 551ddcd, runs release-11 and release-11b) is the signed-off release.** `make signoff`
-from a clean checkout of 613c2fd beside the project's folder, with `build/` empty (run release-11), built
-every stage and the 15 hand-off views; on that build, `signoff run signoff/rbc.toml --release` at 551ddcd
-ended **SIGNOFF PASS** at rbc with 29 checks passed, the lock compared, the die_area_um2 goal met and
-the release bars held (run release-11b). 551ddcd differs from 613c2fd only in `signoff/pending`, where the
-row for release-10's hold miss had to go once the miss was met, and in records, documents and the metal
-fix's files; no input of any flow stage differs. A clean `make signoff` of 551ddcd itself has not been
-run, and the sign-off inside release-11's own `make signoff` at 613c2fd fails on that stale row (see the
-run record). Release 1.1 adds 63 clusters of spare cells for metal-only fixes, and its ECO steps destroy the
-wires of only the nets that they change. The picture shows release 1.1's final layout (stage `6_final`, no
-fill) with the cells coloured by unit and the spares in yellow; the congestion map at global routing is
-`runs/release-10-congestion.png` (release-11's global routing is release-10's, byte for byte).
+**Release 1.2 (commit 02654cd, runs release-12 and release-12b) is the signed-off release.** `make signoff`
+from a clean checkout beside the project's folder, with `build/` empty, built every stage at b7a2fcf and
+was stopped before its views step, whose new check would have failed correct SDC files; at 02654cd, which changes only the views check and documents, `make
+signoff` on the same build redid no stage, built the 21 hand-off views, and ended `make signoff: PASS`
+with **SIGNOFF PASS** at rbc (29 checks passed, the lock compared, the die_area_um2 goal met) and every
+project script passing (run release-12). `signoff run signoff/rbc.toml --release` on that build passed the
+release bars (run release-12b). Release 1.2 holds every floorplan region at 60% after global placement
+with a partial blockage over the bank interface channel, and hands over the SDC files per mode and corner,
+each naming sign-off's reference registers. The picture shows the final layout (stage `6_final`, no fill)
+with the cells coloured by unit and the spares in yellow; the congestion map at global routing is
+`runs/release-12-congestion.png`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | dc1e744 | release-7 | first signed-off layout: the ECO routes in sessions of their own, with every scan input's net routed again after a DRT-1231 stop |
 | 1.0.1 | 0aa56cc | release-8 | the testbench's `test=reset_all,seed=3` run ends with a capture-mode case, so that the design's own bench meets the release bars, and `[[inserted]]` holds `scan_en` alone; RTL, constraints, flow and layout as in 1.0 |
 | 1.1 | 551ddcd (stages built at 613c2fd) | release-11, release-11b | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the second ECO step timed one corner at a time as sign-off is, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
+| 1.2 | 02654cd (stages built at b7a2fcf) | release-12, release-12b | a new placement: the bank interface channel held under 60% by a partial blockage in global placement (66.3% before, run fp-1), with 59 spare clusters placed anew; the SDC views written per mode and corner after the final SPEF, the Liberty views with the SPEF read first; RTL, floorplan and outline as in 1.1 |
 
-Release-10 (73d3663, the first candidate for 1.1) missed one hold item by 1.2 ps in shift at FF; run
-refpin-1 traced it to the flow reading its constraints before the parasitics, so that its port budgets
-counted from another register than sign-off's. The commits after 551ddcd add records and this README, a
-comment correction in the flow library (1ea99f1), and release 1.1.1, a metal-only fix of release 1.1 (section
-Release 1.1.1).
+Release 1.1.1, a metal-only fix of release 1.1's layout, was not released, and it does not apply to
+release 1.2's new layout. Its patch and scripts stay in `eco/`, outside make and CI (section Release
+1.1.1). The commits after 02654cd add run records, figures in the documents, two negative cases for the views
+check (489d9be) and this README; no stage or sign-off input differs.
 
 ## Targets and measured results
 
-Every figure below is from release 1.1's build, run release-11 at 613c2fd (record `runs/release-11.rst`),
-with sign-off's figures from run release-11b at 551ddcd on that build, unless the row names another run.
-Figures are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherwise.
+Every figure below is from release 1.2's build, run release-12 (stages built at b7a2fcf, views, sign-off
+and own scripts at 02654cd; record `runs/release-12.rst`), unless the row names another run. Figures are at
+SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +17.3 ps (func and capture, SS); +320.7 ps at FF | release-11b, 551ddcd |
-| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +224.0 ps (SS) | release-11b, 551ddcd |
-| hold | at SS and FF, 8 ps uncertainty | +2.7 ps in shift at FF (ring_out_data_reg[16] to the port ring_out_data[16]), +2.8 ps in func and capture at FF; +10.0 ps at TT, +21.9 ps at SS | release-11b, 551ddcd |
-| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 257.7 and core 285.7 ps (func, capture), link 298.5 and core 320.3 ps (shift) | release-11, 613c2fd |
-| clock skew, late arrival | under 80 ps, each fast domain and mode | link 51.5 ps, core 62.6 ps (every mode) | release-11, 613c2fd |
-| port skew | sign-off's port budgets | within the budgets; shift 91.5 ps (at most 500) | release-11b, 551ddcd |
-| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement without the spares, 57.5% with them | release-11b, 551ddcd; release-10, 73d3663 (placement, byte for byte the same) |
-| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-11, 613c2fd |
-| global routing | no overflow | 0 on every layer (release-11's global routing is release-10's, byte for byte) | release-10, 73d3663 |
-| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-11, 613c2fd |
-| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-11b, 551ddcd |
-| SLVT share | at most 35% of cells | 2.2% (1,118 of 51,861) | release-11, 613c2fd |
-| cells | about 48,000 placed | 51,861 placed and routed (44,803 synthesized, 1,197 spare cells), LOG_DEPTH 5 | release-11b, 551ddcd |
-| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 97.0 mW, fed at the bump pads | release-11b, 551ddcd |
-| slew | Liberty's limits | worst 280.7 ps against 320 ps (FF) | release-11b, 551ddcd |
-| clock slew | 60 ps at TT | worst 29.8 ps | release-11b, 551ddcd |
-| capture masks | every bit that the pulse order changes is masked | 561 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-11, 613c2fd |
-| beat rate | one beat per link cycle | 100% | release-11b, 551ddcd |
-| verdict latency | within 20 core cycles | 16.06 | release-11b, 551ddcd |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-11b, 551ddcd |
-| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all and 90.0% of control by the design's own bench alone, at the release bars | release-11b, 551ddcd |
-| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,197 cells in 63 clusters, 140.5 um2 (1.67%), every register within 19.9 um (reach 20 um) | release-11, 613c2fd |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-11, 613c2fd |
-| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-11, 613c2fd |
-| hand-off views | every item, with a manifest | 15 of 15 items, views check passing | release-11, 613c2fd |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +16.9 ps (func and capture, SS, u_merge.outstanding[63] to timeout_tag[0] on clk_link); +309.3 ps at FF | release-12, 02654cd |
+| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +209.0 ps (SS) | release-12, 02654cd |
+| hold | at SS and FF, 8 ps uncertainty | +1.4 ps at FF in every mode (u_fail_log.g_entry[1].entry_data_low[187] to entry_data_high[123]); +8.8 ps at TT, +21.3 ps at SS | release-12, 02654cd |
+| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 244.2 and core 280.1 ps (func, capture), link 282.7 and core 310.0 ps (shift) | release-12, 02654cd |
+| clock skew, late arrival | under 80 ps, each fast domain and mode | link 33.2 ps, core 56.3 ps (every mode) | release-12, 02654cd |
+| port skew | sign-off's port budgets | within the budgets; shift 88.4 ps (at most 500) | release-12, 02654cd |
+| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement without the spares, 57.5% with them | release-12, 02654cd |
+| region fill | at most 60% after global placement (specification, section Outline and regions) | west 46.2%, channel 53.7%, east 55.3%, south 47.9% after global placement; on the final layout before fill 52.5%, 59.6%, 61.3% and 52.1% | release-12, 02654cd; fp-1 |
+| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-12, 02654cd |
+| global routing | no overflow | 0 on every layer | release-12, 02654cd |
+| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-12, 02654cd |
+| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-12, 02654cd |
+| SLVT share | at most 35% of cells | 2.1% (1,085 of 51,642) | release-12, 02654cd |
+| cells | about 48,000 placed | 51,642 placed and routed (44,803 synthesized, 1,121 spare cells), LOG_DEPTH 5 | release-12, 02654cd |
+| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 96.9 mW, fed at the bump pads | release-12, 02654cd |
+| slew | Liberty's limits | worst 270.9 ps against 320 ps (SS) | release-12, 02654cd |
+| clock slew | 60 ps at TT | worst 37.9 ps | release-12, 02654cd |
+| capture masks | every bit that the pulse order changes is masked | 595 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-12, 02654cd |
+| beat rate | one beat per link cycle | 100% | release-12, 02654cd |
+| verdict latency | within 20 core cycles | 16.06 | release-12, 02654cd |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-12, 02654cd; release-12b |
+| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all (28 of 30) and 90.0% of control (18 of 20) by the design's own bench alone, at the release bars | release-12b, 02654cd |
+| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,121 cells in 59 clusters, 131.6 um2 (1.57%), every register within 19.9 um (reach 20 um) | release-12, 02654cd |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-12, 02654cd |
+| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-12, 02654cd |
+| hand-off views | every item, with a manifest; SDC reference registers as sign-off's | 21 of 21 items, views check passing; every reference pin of the nine SDC files equals sign-off's (27 of 27 mode, corner and clock combinations) | release-12, 02654cd |
 
 ## Closed and open
 
-Closed, each shown by release-11 and release-11b unless another run is named:
+Closed, each shown by release-12 and release-12b unless another run is named:
 
 * The locked limits hold the outline goal; the goal is met (20,103 um2), and the lock is compared in
-  release-11b, whose clone lies beside the project's folder.
-* `signoff run signoff/rbc.toml --release` passes on release 1.1 (run release-11b) and on release 1.0.1
-  (run release-8).
-* Release-10's hold miss in shift at FF (-1.2 ps at beat_request_length[1], where the flow had read
-  +1.0 ps): the flow read its constraints before the parasitics, so `at_mean_arrival` picked a register
-  clocked 5.8 ps later at FF than sign-off's reference, and every shift port path read that much better in
-  the flow (run refpin-1). The second ECO step now repairs hold with the fast corner alone and the
-  parasitics read first, and the final timing report runs each mode at each corner alone; in release-11
-  the step read -10.7 ps before its repair, inserted 60 hold buffers and left +2.0 ps, and sign-off read
-  +2.7 ps (the pending row is gone). The design's own bench
-  has a capture-mode case (`test=reset_all,seed=3`, run bench-6) that catches the test-mode mutants 11, 13
-  and 15.
-* Spare cells for metal-only fixes (specification, section Spare cells): 63 clusters of 19 cells, one clock
+  release-12, whose clone lies beside the project's folder.
+* `signoff run signoff/rbc.toml --release` passes on release 1.2 (run release-12b), release 1.1 (run
+  release-11b) and release 1.0.1 (run release-8).
+* The hand-off SDC files take their port reference registers as sign-off does: the views step writes each
+  mode at each corner (SS, TT, FF) in a session of its own, with that corner's libraries and the final SPEF
+  read before the constraints, and the Liberty views read the SPEF first too. In release-12 all 27 mode,
+  corner and clock combinations name sign-off's pins (in 6 of them, scan_clk in func and capture, there is
+  none), and the old order (SS alone, no SPEF) named other registers in each of the other 21, clocked 1.9
+  to 6.3 ps apart where measured. The views check fails a file with no reference pin,
+  or with a clock that has port delays with and without one, and `MANIFEST` lists every reference pin.
+* Region fill: the floorplan check fails a region above 60% or below 40% after global placement, as the
+  specification holds it. Release 1.1's flow fails it (bank interface channel 66.3%, run fp-1); a wider
+  channel gained a point only, since the placer fills it past its density, so global placement sets a
+  partial blockage of 85% over the channel and removes it after. Release 1.2 measures 53.7% there, and a
+  negative case that moves east region cells into the channel fails the check.
+* Spare cells for metal-only fixes (specification, section Spare cells): 59 clusters of 19 cells, one clock
   domain each, every register within 19.9 um of a cluster of its domain on the final layout (reach 20 um),
-  1,197 cells and 140.5 um2, 1.67% of the standard cell area. By domain and region: link 19 (west strip 10,
-  south band 9), core 42 (east region 26, south band 10, bank interface channel 6), ring 2 (south band).
-  The utilization after global placement is 56.8% without them, as in release 1.0, and 57.5% with them; the
-  final layout's is 61.4% (60.6% in release 1.0). `make views` writes their list (`rbc_spares.txt`).
-* The ECO route's stop: the route stage stores some straight wires split at a boundary of the router's
-  tiles, the second segment beginning with extension 0 on a pin of its own net. Read back by an ECO route,
-  the tile beyond the split takes that end as a connection to the pin, finds none of the pin's access points
-  inside itself and stops with DRT-1231 (at `_03205_`, which drives u_done_queue.memory[52][5]/SI, in every
-  run from release-4 to release-8). `flow/heal_splits.py` merges such splits before every ECO route (14 nets
-  in release-11's first step, no metal changed), and each ECO step destroys the wires of the nets whose pins
-  changed or moved and of no other. In release-11 both steps routed at their first try with no fallback:
-  the first destroyed 92 nets' wires (47 of them new nets) and left 142 nets with other wiring, the second
-  120 (60 new) and 136 (`reports/5_2_eco_rewired.txt`, `reports/5_3_eco_rewired.txt`). Release 1.0 routed
-  13,395 nets again in its first step.
-* `make views` builds all 15 hand-off items with a manifest, the spare list and the final GDS's per-layer
-  digest (`scripts/gds_layers.py`) included. The digest of release 1.1 is committed as
-  `eco/rbc-1.1_gds_layers.txt` (generated by `scripts/gds_layers.py` from release-11's final GDS, and equal
-  to the views step's `rbc_gds_layers.txt`), the base that a metal fix is held to.
+  1,121 cells and 131.6 um2, 1.57% of the standard cell area, 7 of the clusters in the channel.
+  `make views` writes their list (`rbc_spares.txt`).
+* The ECO routes: `flow/heal_splits.py` merges the straight wires that the route stage stores split at a
+  router tile boundary (DRT-1231 in every run from release-4 to release-8) before every ECO route, and each
+  ECO step destroys the wires of the nets whose pins changed or moved and of no other. In release-12 both
+  steps routed at their first try: the first destroyed 147 nets' wires (74 of them new nets), the second
+  124 (62 new).
+* `make views` builds all 21 hand-off items with a manifest, the spare list and the final GDS's per-layer
+  digest (`scripts/gds_layers.py`) included.
 * Gate-level simulation drives `test_mode` from the bench, and equivalence and the RTL comparison pass with
   it free, so `[[inserted]]` holds `scan_en` alone (run gate-1).
 * The west-edge order is fixed in the floorplan script, held by the floorplan check, written as a hand-off
@@ -116,70 +110,49 @@ Closed, each shown by release-11 and release-11b unless another run is named:
 Open:
 
 * Mutants 3 (REISSUE bit 22, which needs 2^22 requests) and 18 (a failure-log clock gate's clock inverted,
-  seen only in shift) are caught only by the extra benches, so they count as survivors at a release (28 of
-  30 by the design's bench, 93.3%). Mutant 100 survives every bench, and mutant 93 survives in sign-off's run
-  (the project's own proof shows it equivalent at the checker's ports, which sign-off does not count); 18 of
-  20 control mutants are caught (`signoff/pending`, mutant_survivors).
+  seen only in shift) are caught only by the extra benches, so they count as survivors at a release.
+  Mutant 100 survives every bench, and mutant 93 survives in sign-off's run (the project's own proof shows
+  it equivalent at the checker's ports, which sign-off does not count); 18 of 20 control mutants are caught
+  (`signoff/pending`, mutant_survivors).
+* The east region ends at 61.3% on the final layout before fill: the 60% limit holds after global
+  placement, where the check reads it, and the clock trees, spares and repairs add 4.5 points of
+  utilization after that stage.
+* The hold margin is 1.4 ps at FF (inside the failure log, in every mode), against 2.7 ps in release 1.1.
 * The register files have a typical view only, so the SS and FF figures through them, the power and IR
   drop through them, and the Liberty views at SS and FF, are estimates.
 * DRC runs the deck on 44 of the die's 216 windows, as sign-off samples them, and the register files are
   black boxes in DRC and LVS.
 * The stages differ between machines from the clock tree on (section Use); the cause is not known.
-* The ECO steps still leave nets that they did not change with other wiring: in release-11, 97 and 76
-  nets beyond the destroyed ones that existed before the step. 41 and 38 of them are clock nets with the
-  tree's non-default rule, whose wires a new router session reads as too close to their own pins and rails
-  under the rule and rips up (run eco-5); the merged splits count among the first step's though their metal
-  is the same; the rest are neighbours that the router moved while it mended the changed nets. The metal
-  fix takes the rule off for its route and gives such nets their wire data back (below); the flow's ECO
-  steps do not yet.
-* Release 1.1's stages were built at 613c2fd and signed off at 551ddcd, which differs in `signoff/pending`
-  and in files that no stage reads; a clean `make signoff` of a commit with the row already removed has not
-  been run. The comment in `flow/rbc_lib.tcl` at `open_corner` that 613c2fd carries credits the 5.8 ps to
-  loading both corners; run refpin-1 shows that reading the constraints first was the cause, and commit
-  1ea99f1 corrects the comment. That changes the flow library's content, so a build made before it redoes
-  every stage (only a comment differs; that rebuild has not been run).
+* The first ECO step still reads the flow's constraints with both corners loaded and before the
+  parasitics, so its port budgets can count from other registers than sign-off's (run refpin-1); the second
+  step and the final timing read them as sign-off does.
+* The ECO steps still leave nets that they did not change with other wiring: in release-12, 106 and 91
+  nets beyond the destroyed ones that existed before the step, 42 and 41 of them clock nets with the tree's
+  non-default rule, whose wires a new router session reads as too close to their own pins and rails under
+  the rule and rips up (run eco-5); the first step's others include the 10 merged nets, and the rest are
+  neighbours that the router moved while it mended the changed nets.
 
 ## Release 1.1.1
 
-Release 1.1.1 is a metal-only fix of release 1.1 (specification, section Metal fixes; integration notes,
-section Release 1.1.1): ID bits 15:8 read 0x02, and LOG_STATUS bit 4 reads 1 while the failure log holds
-LOG_DEPTH entries. It is in progress: its route now closes and its sign-off has run once, as a trial on
-release-9's layout (run eco-5), but it has not yet been made on release 1.1's final layout.
+Release 1.1.1 is a metal-only fix of release 1.1's layout (specification, section Metal fixes): ID bits
+15:8 read 0x02, and LOG_STATUS bit 4 reads 1 while the failure log holds LOG_DEPTH entries. It was not
+released. Release 1.2's layout is new, so the fix has no base there. Its files stay in `eco/`
+(`rbc-1.1.1.patch`, `metal_fix.tcl`, `restore_wires.py`, `eco_final.tcl`, `eco.mk`, the committed digest
+`rbc-1.1_gds_layers.txt`) with `signoff/rbc_eco.toml`; neither make nor CI runs them at the commits after
+70a8dc1. They run at **70a8dc1**, whose flow builds release 1.1's layout: there `make eco-src` applies the
+patch to a copy of the sources, and `make eco-base eco-views` and `make signoff-eco` start from a build of
+that checkout.
 
-* The RTL, reference model, testbench and interface specification change as `eco/rbc-1.1.1.patch`, which
-  `make eco-src` applies to a copy in `build/eco/src`. The patched bench passes on the patched RTL (design
-  14 of 14, bench 18 of 18, and in CI, run ci-9) and fails on release 1.1's RTL in all 12 runs, and on an
-  RTL that sets bit 4 at LOG_DEPTH - 1 in 8 of them.
-* `eco/metal_fix.tcl` finds its places by query and names each of its 22 edits: the ID revision needs two
-  pins moved between existing nets, and LOG_STATUS bit 4 six gates and the tie-high cell of the nearest
-  core spare cluster (`spare_core_35`). On the spare trial's routed database the edited netlist, before
-  routing, passed sign-off's equivalence check against the patched RTL synthesized afresh and its frozen
-  check.
-* `make eco-base` compares the rebuilt release 1.1 GDS with the committed digest layer by layer, and
-  `signoff/rbc_eco.toml` holds the fix to the same locked limits with a frozen table (ports, pins, pin
-  order, outline, clock tree, placement, base layers) and goals of no cell added, removed, moved or resized
-  and at most 17 rerouted nets. The committed digest is now release-11's, the layout that release 1.1 is;
-  the trial below ran against release-10's digest, which described release-9's layout.
-* The route: all 76 violations that stalled run eco-4 lie on the 42 clock nets with the tree's
-  non-default rule, none on a touched net. `eco/metal_fix.tcl` takes the rule off for the route and puts it
-  back after, and `eco/restore_wires.py` gives every untouched net whose metal the router left as it was
-  the start's wire data again. On release-9's layout the route then closed in two passes (65, then 0
-  violations, 14 min), and the wire diff counts only the 17 touched nets (6 added, 11 rewired).
-* The trial's sign-off (`signoff run signoff/rbc_eco.toml` on release-9's layout, run eco-5) passed 28
-  checks: frozen, goals (0 cells added, removed, moved or resized, 17 nets rerouted), equivalence with the
-  patched RTL synthesized afresh, the patched bench on the fix's netlist, gate simulation, DRC, LVS, IR and
-  the rest. It failed slack, with release-9's own hold miss in shift at FF (-1.4 ps, the item that release
-  1.1 fixes), and record, since `runs/signoff.csv` has no row for the fix yet. Only metal and via layers
-  differ from the start (M1 to M7, V1 to V6).
-* Open: the fix has not been made on release 1.1's final layout, so it has no sign-off there, no row in
-  `runs/signoff.csv` (its first run there needs `--record`) and no hand-off views of its own; the next step
-  is `make eco-views` and `signoff run signoff/rbc_eco.toml --record` on release-11's build.
-* A weakness of the route's method: the new wires keep the deck's spacing to the clock wires, not the
-  clock rule's double spacing (sign-off holds nets with a non-default rule to the LEF's spacing too).
-* Weaknesses of the patched bench: `rbc_test_tb` reads LOG_STATUS only with one entry, where bit 4 is 0 in
-  both releases; no run fills the log before a ring reset, or fails and pops in the same cycle with the log
-  full; only LOG_DEPTH 5 is run; two expectations (LOG_STATUS after the core reset, and after the resets
-  of every domain) rely on the run's epoch length and on background traffic without corruption.
+* What was run: the patched bench passes on the patched RTL and fails on release 1.1's (run ci-9); the
+  metal fix's route closed on release-9's layout with only the 17 touched nets changed, and
+  `signoff run signoff/rbc_eco.toml` there passed 28 checks and failed slack (release-9's own hold miss)
+  and record (no row yet) (run eco-5).
+* Not run: the fix on release 1.1's final layout, so it has no sign-off there, no row in
+  `runs/signoff.csv` and no hand-off views of its own.
+* Weaknesses: the new wires keep the deck's spacing to the clock wires, not the clock rule's double
+  spacing; the patched bench reads LOG_STATUS only with one entry, fills the log before no ring reset, runs
+  LOG_DEPTH 5 alone, and two of its expectations rely on the run's epoch length and on background traffic
+  without corruption.
 
 ## Tools
 
@@ -200,9 +173,6 @@ make capture                                             # capture mask list fro
 make views                                               # every hand-off item and its MANIFEST in build/flow/views
 make pictures                                            # final layout by unit and congestion at global route
 make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts
-make eco-src                                             # release 1.1.1's patch applied to a copy of rtl/, tb/ and doc/ in build/eco/src
-make eco-base eco-views                                  # the base-layer check of the rebuilt 1.1 GDS, the metal fix, its layout files and mask change list
-make signoff-eco                                         # from this build's final layout: the metal fix, its sign-off (signoff/rbc_eco.toml) and the scripts that read its layout
 make ci-flow                                             # flow checks and the floorplan check (pin order included) on the globally placed design
 make model                                               # both protocol models (outside CI)
 scripts/scan_shift.sh                                    # scan shift simulation through every chain
@@ -221,8 +191,8 @@ The stages to placement are pinned to four threads (`NUM_THREADS`), the back-end
 (`ROUTE_THREADS`). On this machine every stage has repeated byte for byte: release-8, a clean checkout in
 another folder, gave release-7's databases from synthesis to `6_final` (run repeat-1), and release-10 gave
 release-9's (the GDS files differ only in the date in their header, and their per-layer digests are the
-same). A clean `make signoff`
-of f70cccd on another machine with 15 cores gave the same databases up to placement, but its clock tree
+same). Release-12 gave release-11's synthesis, floorplan and scan databases byte for byte (the stages
+after them changed with the flow). A clean `make signoff` of f70cccd on another machine with 15 cores gave the same databases up to placement, but its clock tree
 database differed (with the same figures up to global routing), its detailed route differed from the first
 pass (14,806, 2,018, 1,302, 26 and 0 violations, against 14,571, 2,019, 1,245, 23, 2, 2 and 0 here), its ECO
 steps added or resized 57 and 104 cells (50 and 81 here), and its final figures moved: setup +15.3 ps at SS,
