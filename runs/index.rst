@@ -850,3 +850,14 @@ figure.
      - ``--release`` on release-12's build: SIGNOFF PASS, 29 checks,
        mutants 93.3% and 90.0% by the design's own bench (record:
        release-12)
+   * - ci-13
+     - 9f66a7e
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - CI on a fresh clone of the release 1.2 records with an empty HOME:
+       passed in 664 s, regions as in release-12

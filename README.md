@@ -82,7 +82,8 @@ Closed, each shown by release-12 and release-12b unless another run is named:
   corner and clock combinations name sign-off's pins (in 6 of them, scan_clk in func and capture, there is
   none), and the old order (SS alone, no SPEF) named other registers in each of the other 21, clocked 1.9
   to 6.3 ps apart where measured. The views check fails a file with no reference pin,
-  or with a clock that has port delays with and without one, and `MANIFEST` lists every reference pin.
+  or with a clock that has port delays with and without one (two cases of `scripts/negative_checks.sh`),
+  and `MANIFEST` lists every reference pin.
 * Region fill: the floorplan check fails a region above 60% or below 40% after global placement, as the
   specification holds it. Release 1.1's flow fails it (bank interface channel 66.3%, run fp-1); a wider
   channel gained a point only, since the placer fills it past its density, so global placement sets a
