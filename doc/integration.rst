@@ -77,7 +77,8 @@ The following rules keep the block's checks correct at full rate:
   abutment may take 14.
 * The generator must post each request to the block no later than it sends
   the read to the link layer, and the link layer must not deliver a beat of
-  the request within 12 ns of the request's acceptance at the block. The
+  the request within 12 ns of the request's acceptance at the block, except
+  around a stop of ``clk_link`` (specification, section Clocks). The
   block needs this time to register the tag on the link side (the
   specification, section Issue queue).
 * The link layer must deliver every beat of a request within two epochs

@@ -247,7 +247,8 @@ edge of ``clk_link`` after ``rst_link_n`` rises. After that, the block owes
 one credit for each beat that it samples and returns owed credits one per
 cycle, the first of them at the edge after the beat is sampled. A credit is
 held back while the done queue has fewer than 20 free entries or a timeout
-event waits for an empty slot, and is returned later. The credits returned
+event is due, and is returned later (specification, section Credits, gives
+how long). The credits returned
 since the end of the link reset never exceed the beats sampled since then
 by more than 16.
 
@@ -517,16 +518,21 @@ write of KEY_HI alone uses the last staged KEY_LO.
 
 An epoch length below 16 acts as 16. A tag times out at the third epoch tick
 after its issue notice and is returned with ``ret_error`` at the third tick
-after that. With the enable bit clear no tag ages, and a quarantined tag
-stays quarantined until the bit is set again. A new TIMEOUT value reaches
-the link side within a few link cycles of the write. The epoch in progress
-at that moment keeps its old length, later epochs take the new one, and ages
-already counted are kept.
+after that, each up to 226 link cycles later while other tags' timeout
+events go first (at most six epochs plus 492 link cycles after its
+acceptance), except that while ``clk_core`` is stopped with 20 or fewer free
+entries in the done queue both wait until it resumes (specification, section
+Timeouts and quarantine). With the enable bit clear no tag ages, and a
+quarantined tag stays quarantined until the bit is set again. A new TIMEOUT
+value reaches the link side within a few link cycles of the write. The epoch
+in progress at that moment keeps its old length, later epochs take the new
+one, and ages already counted are kept.
 
-While no beats arrive, a tag that leaves quarantine is returned a fixed
-number of cycles after the epoch tick that ends its quarantine, give or
-take one core cycle for the crossing of the done queue. Timed-out tags of an
-idle port are therefore returned whole epochs apart.
+While no beats arrive and no other timeout event is due, a tag that leaves
+quarantine is returned a fixed number of cycles after the epoch tick that
+ends its quarantine, give or take one core cycle for the crossing of the
+done queue. Timed-out tags of an idle port are then returned whole epochs
+apart.
 
 Failure log
 ~~~~~~~~~~~

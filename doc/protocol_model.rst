@@ -95,9 +95,10 @@ The model checks these properties:
   enabled.
 
 The model relies on a link delay bound: a completion reaches the block less
-than 3 epochs after its request. The tag times out at the third tick after its
-notice, more than 2 epochs later, and is released at the third tick after that,
-so at least 4 epochs separate the notice from the release. The quiet time after
+than 3 epochs after its request. The tag times out no earlier than the third
+tick after its notice, more than 2 epochs later, and is released no earlier than
+the third tick after that, so at least 4 epochs separate the notice from the
+release. The quiet time after
 a core reset is 4 x epoch-length core cycles, about 3.76 epochs. The model does
 not count time for each copy. It releases a quarantined tag only when the link
 layer holds no copy for it, and ends the quiet time only when no copy from

@@ -67,8 +67,10 @@ acknowledge it in time, but is carried out by the core when its clock
 resumes, so it is not allowed.
 
 ``clk_link`` may also stop, held low, while no reset is asserted. Epochs
-count running link cycles, and a request accepted while it is stopped needs
-23 ns after the restart before its first beat (section Issue queue).
+count running link cycles. A request accepted while ``clk_link`` is stopped,
+or in the 12 ns before it stops or after it restarts, needs 23 link cycles
+after the restart before its first beat, counted while ``clk_link`` runs
+(section Issue queue).
 ``clk_link`` must run whenever the TIMEOUT register is written, because two
 writes while it is stopped can cancel each other in the toggle synchronizer.
 
@@ -257,25 +259,35 @@ Timeouts and quarantine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The link side keeps a 2-bit age per tag, advanced by epoch ticks. A tick
-occurs every epoch length link cycles (register TIMEOUT), and a tag times out
-at the third tick after its issue notice, which is between two and three
-epochs after it. The timeout is carried by a timeout event that enters L1 in
-an empty slot, like a beat, so that it is ordered with the beats of its tag.
-While a timeout event waits for its slot, no credits are returned, which
-guarantees an empty slot within 16 cycles plus the credit loop. A timeout
-event, for an expiry or a release from quarantine, enters L1 only while the
-done queue has more than 20 free entries as the link side sees them, so while
+occurs every epoch length link cycles (register TIMEOUT). At the third tick
+after its issue notice, which is between two and three epochs after it, a
+tag's timeout event falls due. The event enters L1 in an empty slot, like a
+beat, so that it is ordered with the beats of its tag. Events enter L1 one at
+a time, at most one per three link cycles, and the event offered is that of
+the first tag with an event due after the tag of the last event taken, in tag
+order and wrapping round from 63 to 0. An event therefore waits for at most
+one event of each other tag, and enters L1 at most 226 link cycles after its
+tick (section Credits). While any event is due, no credits are returned. A
+timeout event, for an expiry or a release from quarantine, enters L1 only
+while the done queue has more than 20 free entries as the link side sees
+them, and link cycles without that room add to its wait, so while
 ``clk_core`` is stopped with the queue that full, tags time out only after it
 resumes. A tag whose expiry waits stays outstanding meanwhile, and its beats
 still merge.
 
-When a tag times out it stops being outstanding and is quarantined, and its
-age starts again. Beats that arrive for a quarantined tag are unexpected
-completions. At the third tick after the first timeout the tag leaves
-quarantine and a done event of kind timeout is pushed. The core does not
-compare a timeout event. It logs it with cause timeout and returns the tag
-with ``ret_error``. A timed-out tag is thus returned between five and six
-epochs after its issue notice. No stale partial of the timed-out request can
+When a tag's expiry enters L1 it stops being outstanding and is quarantined,
+and its age starts again. Beats that arrive for a quarantined tag are
+unexpected completions. At the third tick after that its release falls due,
+and when the release enters L1 the tag leaves quarantine and a done event of
+kind timeout is pushed. The core does not compare a timeout event. It logs it
+with cause timeout and returns the tag with ``ret_error``. A timed-out tag is
+thus returned at least five epochs after its issue notice and at most six
+epochs plus 492 link cycles after its acceptance: 2 x 226 for the waits of its
+two events, and 40 for the notice (section Issue queue), the two passes
+through L0 to L3 and the return. With an epoch of 48 link cycles and all 64
+tags timing out again and again, run ``test=timeout`` returns each tag 26 or
+27 times in 10 us, the latest 458 link cycles after its request, against a
+bound of 780 (run bench-7). No stale partial of the timed-out request can
 merge into the next request on the tag, provided that the link layer
 delivers every beat within the bound given in the integration notes,
 section Link layer and generator.
@@ -886,10 +898,14 @@ most four notices ahead. The link layer must therefore leave 12 ns between
 a request's acceptance and its first beat, which is far below any link round
 trip.
 
-While ``clk_link`` is stopped, up to 16 notices wait in the queue, and the
-last of them has 15 ahead of it. By the same terms it takes effect at most
-1.88 + 3 + 1 + 1 + 15 = 21.9 ns after the clock restarts, so a request
-accepted during the stop needs 23 ns after the restart before its first beat.
+The link cycles of these terms pause while ``clk_link`` is stopped, and up to
+16 notices wait in the queue meanwhile, drained at one per link cycle once it
+runs. A request accepted during the stop, or in the 12 ns before it stops or
+after it restarts, can have up to 15 notices ahead of it and its own terms not
+yet run. By the same terms its notice takes effect at most 2 + 3 + 1 + 1 + 15
+= 22 link cycles after the restart, counted while ``clk_link`` runs (the two
+core cycles to the push taking at most two link cycles), so it needs 23 link
+cycles after the restart before its first beat.
 
 Done queue
 ~~~~~~~~~~
@@ -916,13 +932,29 @@ returned credit. The block holds two cycles of the loop (the input register
 and the credit register), so the link layer and the abutment may take up to
 14 cycles. The bound is stated as a rule in the integration notes.
 
-While a timeout event waits for an empty slot, credits are withheld. The
-link layer then runs out of credits after at most 16 beats, so the slot
-arrives within 16 cycles plus the credit loop, at most 32 link cycles.
-Timeout events enter L1 at most one per three link cycles, and credits stay
-held until the last has entered. An offer lasts one cycle and is not renewed
-while the taken event is in L0. When many tags time out at one tick, credits
-can thus stay held for more than two epochs at a short epoch length.
+While any timeout event is due, credits are withheld, so that its empty slot
+comes. An offer lasts one cycle. A taken event is in L0 in the next cycle, and
+the next offer follows a cycle later, so events enter L1 at most one per three
+link cycles. An offer that a beat takes the slot of is renewed two cycles
+later. Credits stop from the third cycle after the tick, so at most 17 beats
+can take an event's slot: one in the first cycle in which it can be offered,
+and the 16 that the credits allow after that. An event therefore enters L1 at
+most 3 + 3 x 63 + 2 x 17 = 226 link cycles after its tick: 3 for its own
+offer, 3 for each event of another tag ahead of it (63 at most, section
+Timeouts and quarantine) and 2 for each beat that takes its slot. A lone event
+enters at most 3 + 34 = 37 link cycles after its tick.
+
+When n events fall due at one tick and no more fall due meanwhile, the last
+enters L1 at most 3n + 34 link cycles after the tick, and credits are held
+from the third cycle after the tick to the third after that entry: at most
+3n + 35 link cycles, 227 when all 64 tags time out at one tick (about 14 epochs
+at the shortest epoch length). While events fall due faster than one per three
+link cycles, credits stay held without a break. A tag that times out again and
+again needs two events in about five and a half epochs, so this happens when
+more than about 0.9 E tags do so, E being the epoch length in link cycles (40
+tags at an epoch below about 44 link cycles, all 64 below about 70). The link
+layer can then send only the beats of the credits that it holds, and the beats
+of other tags wait.
 
 Verdict latency
 ~~~~~~~~~~~~~~~

@@ -106,7 +106,11 @@ module rbc_merge (
   logic        epoch_end;
   logic        tick;
   logic [63:0] expired;
+  logic [63:0] after_taken;
+  logic [63:0] expired_after;
   logic [5:0]  expired_first;
+  logic [5:0]  expired_after_first;
+  logic [5:0]  expired_next;
 
   // issue notices
   logic [5:0]  issue_tag;
@@ -304,14 +308,34 @@ module rbc_merge (
     end
   end
 
+  // Round robin: the search starts after the tag of the last event taken into L0, so a
+  // tag that has expired is offered before any other tag is offered twice.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      after_taken <= '0;
+    end else if (beat_timeout) begin
+      for (int tag = 0; tag < 64; tag++) begin
+        after_taken[tag] <= (6'(tag) > beat_tag);
+      end
+    end
+  end
+
+  assign expired_after = expired & after_taken;
+
   always_comb begin
     expired_first = '0;
+    expired_after_first = '0;
     for (int tag = 63; tag >= 0; tag--) begin
       if (expired[tag]) begin
         expired_first = 6'(tag);
       end
+      if (expired_after[tag]) begin
+        expired_after_first = 6'(tag);
+      end
     end
   end
+
+  assign expired_next = (expired_after != '0) ? expired_after_first : expired_first;
 
   // An offer lasts one cycle and is not renewed while a taken event sits in L0,
   // because that tag's age is cleared only as the event leaves L0. An event is
@@ -327,7 +351,7 @@ module rbc_merge (
   end
 
   always_ff @(posedge clk) begin
-    timeout_tag <= expired_first;
+    timeout_tag <= expired_next;
   end
 
 endmodule

@@ -171,6 +171,7 @@ package rbc_scoreboard_pkg;
     bit held [64];
     real accept_time [64];
     real return_time [64];
+    int return_count [64];
     longint accept_link_cycle [64];
     longint accepted_total;
     longint returned_total;
@@ -185,6 +186,8 @@ package rbc_scoreboard_pkg;
     bit link_inside_core;
     bit first_access_armed;
     real timeout_extra;
+    real timeout_worst;
+    bit auto_may_timeout;
     real latency_worst;
     int latency_samples;
     bit measure_latency;
@@ -263,6 +266,8 @@ package rbc_scoreboard_pkg;
       link_inside_core = 0;
       first_access_armed = 0;
       timeout_extra = 0.0;
+      timeout_worst = 0.0;
+      auto_may_timeout = 0;
       latency_worst = 0.0;
       latency_samples = 0;
       measure_latency = 0;
@@ -283,6 +288,7 @@ package rbc_scoreboard_pkg;
         held[tag] = 0;
         accept_time[tag] = 0.0;
         return_time[tag] = 0.0;
+        return_count[tag] = 0;
         accept_link_cycle[tag] = 0;
       end
     endfunction
@@ -671,6 +677,7 @@ package rbc_scoreboard_pkg;
         accept_link_cycle[tag] = link_cycle;
         if (!link_reset_n || link_reset_window) model.may_link_reset[tag] = 1;
         else plan_beats(job);
+        if (auto_may_timeout) model.allow_timeout(tag);
       end
       if (job.id >= 0) job_done[job.id] = 1;
     endfunction
@@ -680,6 +687,7 @@ package rbc_scoreboard_pkg;
       string message;
       returned_total++;
       return_time[tag] = edge_time;
+      return_count[tag]++;
       if (race_open[tag]) resolve_race(tag, error, edge_time);
       message = model.ret(tag, error, how);
       if (message != "") begin
@@ -692,6 +700,7 @@ package rbc_scoreboard_pkg;
         real cycles = (edge_time - accept_time[tag]) / link_period;
         int epoch = epoch_cycles();
         timeout_returns++;
+        if (cycles > timeout_worst) timeout_worst = cycles;
         if (cycles < 5.0 * epoch || cycles > 6.0 * epoch + 40.0 + timeout_extra)
           fail($sformatf("tag %0d timed out and returned %0.1f link cycles after its request, expected %0d to %0d",
                          tag, cycles, 5 * epoch, 6 * epoch + 40 + int'(timeout_extra)));

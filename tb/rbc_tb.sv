@@ -810,6 +810,51 @@ module rbc_tb;
     end
     set_configuration(model.key, 32'h8000_0000 | epoch);
     check_all("timeout end", 0);
+
+    // Every tag times out again and again (specification, section Timeouts and quarantine): an epoch
+    // of 48 link cycles, requests of 8 DWs for tags 0 to 63 on consecutive core edges, no beat at all,
+    // and each returned tag requested again at the next free core edge, for 10 us. The timeout events
+    // are due faster than they can enter L1, so every tag's two events wait behind those of the others.
+    // Each return must lie within the bound of that section (the scoreboard's window, widened by two
+    // event waits), and every tag must come back at least as often as that bound allows.
+    begin
+      int storm_epoch = 48;
+      int event_wait = 226;
+      real run_ns = 10000.0;
+      real bound_ns;
+      int fewest = 1000000;
+      int most = 0;
+      int wanted;
+      longint returns_before;
+      set_configuration(model.key, 32'h8000_0000 | storm_epoch);
+      for (int tag = 0; tag < 64; tag++) bench.return_count[tag] = 0;
+      bench.timeout_worst = 0.0;
+      returns_before = bench.timeout_returns;
+      bench.auto_may_timeout = 1;
+      bench.timeout_extra = 2.0 * event_wait;
+      bound_ns = (6.0 * storm_epoch + 40.0 + 2.0 * event_wait) * bench.link_period;
+      for (int tag = 0; tag < 64; tag++)
+        void'(bench.submit(bench.job_of(bench.random_request(tag, 8, 8), PLAN_NONE, 0)));
+      bench.auto_traffic(PLAN_NONE, 8, 8, 0, 0, 1000000);
+      #(run_ns);
+      bench.auto_left = 0;
+      drain(2.0 * bound_ns, "timeout storm");
+      // a tag is requested again within a few core cycles of its return
+      wanted = int'($floor(run_ns / (bound_ns + 8.0 * bench.core_period)));
+      for (int tag = 0; tag < 64; tag++) begin
+        if (bench.return_count[tag] < fewest) fewest = bench.return_count[tag];
+        if (bench.return_count[tag] > most) most = bench.return_count[tag];
+        if (bench.return_count[tag] < wanted)
+          bench.fail($sformatf("timeout storm: tag %0d returned %0d times, at least %0d expected", tag,
+                               bench.return_count[tag], wanted));
+      end
+      $display("timeout storm: %0d returns, %0d to %0d per tag, latest %0.1f link cycles after its request (bound %0d)",
+               bench.timeout_returns - returns_before, fewest, most, bench.timeout_worst, 6 * storm_epoch + 40 + 2 * event_wait);
+      bench.auto_may_timeout = 0;
+      bench.timeout_extra = 0.0;
+      set_configuration(model.key, 32'h8000_0000 | epoch);
+      check_all("timeout storm", 0);
+    end
   endtask
 
   task automatic run_log();
