@@ -48,6 +48,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
 
+# Hold is repaired against the estimate from before the incremental route that places the repair's
+# buffers. In release-13's first try that route moved a port path by 10 ps, from +3.0 ps at the end of the
+# repair to -7.1 ps (cpl_data[236] to beat_data[236] at FF), so a miss left after it is repaired once more
+# against the new estimate.
+estimate_parasitics -global_routing
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
+  report_slacks "5_1_grt after the incremental route"
+  repair_timing -hold -hold_margin 3 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_hold.rpt
+  estimate_parasitics -global_routing
+}
+
 # antennas
 if {[check_antennas]} {
   repair_antennas -iterations 5
