@@ -33,7 +33,8 @@ set column_height [expr {4 * [microns [$bank_master getHeight]]}]
 # The bank column and the coverage macro under it set the least height. A design too small for that at the
 # target utilization gets the least outline, and the utilization check reports it.
 set least_height [expr {$column_height + [microns [$small_master getHeight]] + 2 * $macro_halo + 2.0}]
-set core_width [snap [expr {max(sqrt($core_area / $aspect_ratio), $least_height / $aspect_ratio)}] [expr {8 * $site_width}]]
+set sized_width [snap [expr {max(sqrt($core_area / $aspect_ratio), $least_height / $aspect_ratio)}] [expr {8 * $site_width}]]
+set core_width $frozen_core_width
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [snap [expr {$die_width * $aspect_ratio}] 0.048]
 set core_height [snap [expr {$die_height - 2 * $margin}] $row_height]
@@ -43,8 +44,8 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "size: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "size: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.2f um wide at the target utilization)" \
+  $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height [expr {$sized_width + 2 * $margin}]]
 
 # column and channel widths
 # The channel holds the bank write and read capture registers, the flops that talk to a bank macro directly.

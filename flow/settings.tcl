@@ -43,6 +43,9 @@ set scan_flop SDFHx1_ASAP7_75t_L
 # floorplan
 set target_utilization 0.56
 set aspect_ratio 1.6
+# The outline was frozen with the RTL of release 1.0 (die 112.10 x 179.33 um), so later RTL changes fill it
+# and the netlist's area only reports the utilization.
+set frozen_core_width 111.024
 set macro_halo 1.08
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
