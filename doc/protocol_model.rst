@@ -22,7 +22,7 @@ the result, and exits non-zero on any failed assertion or invariant, deadlock,
 failed liveness property, cover that is never reached, time-out, or missing
 rumur. Logs and verifiers go to ``build/model``. The models are not part of CI.
 
-.. list-table:: Results on the project machine, four threads
+.. list-table:: Results on the project machine, four threads (runs model-1 and bench-7)
    :header-rows: 1
 
    * - Model
@@ -34,8 +34,8 @@ rumur. Logs and verifiers go to ``build/model``. The models are not part of CI.
      - about 10 s
      - pass, all covers reached, liveness proved
    * - merge_pipeline
-     - 1,001,574
-     - about 2 min
+     - 1,850,892
+     - about 2.5 min
      - pass, all covers reached, liveness proved
 
 Both models were also run on a deliberately broken copy outside the
@@ -148,10 +148,11 @@ between edges the core may pop any event at any time, including not at all.
 The old coverage of a beat in L2 is the L3 row of the item one cycle ahead if
 its registered match is set, else the row written at this edge if that match is
 set, else zero if the tag is fresh, else the macro read data. A timeout item
-enters L1 in an empty slot for the lowest tag whose age has reached the limit
-and that has no timeout item in L1 to L3, and only while the done queue has
-room for one event beyond the credit reserve. No credits are returned while a
-timeout is pending, and the pipeline never stalls.
+enters L1 in an empty slot for the first tag after the one last launched, in tag
+order and wrapping round, whose age has reached the limit and that has no
+timeout item in L1 to L3, and only while the done queue has room for one event
+beyond the credit reserve. No credits are returned while a timeout is pending,
+and the pipeline never stalls.
 
 The model checks these properties:
 

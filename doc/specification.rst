@@ -1044,8 +1044,9 @@ and taps over the free rows of each region after global placement, and fails
 a region above 60% or below 40%. Every bank pin faces the bank interface
 channel, so the placer fills the channel past the placement density (66.3%
 with the density alone, run fp-1). Global placement therefore sets a partial
-blockage of 85% over the channel and removes it afterwards. The core size is
-then fixed from the synthesized area at the freeze.
+blockage of 85% over the channel and removes it afterwards. The outline was
+fixed from the synthesized area at the freeze (core 111.02 x 178.20 um, die
+112.10 x 179.33 um), and later changes to the RTL fill it.
 
 .. list-table::
    :header-rows: 1

@@ -102,6 +102,7 @@ var
 
   held: 0..CREDIT_COUNT;
   done_count: done_count_t;
+  last_launch: tag_t;
 
   core: array [tag_t] of core_t;
   spec: array [tag_t] of spec_t;
@@ -338,12 +339,14 @@ var entering: item_t;
 var t: tag_t;
 var launch: boolean;
 var launch_tag: tag_t;
+var next: tag_t;
 begin
-  -- an empty slot lets the lowest pending timeout into L1
+  -- an empty slot lets a pending timeout into L1, searched from the tag after the last one launched
   launch := !beat.valid & launch_possible();
   if launch then
-    for u: tag_t do
-      if isundefined(launch_tag) & timeout_pending(u) then launch_tag := u; end;
+    for k: 1..TAG_COUNT do
+      next := (last_launch + k) % TAG_COUNT;
+      if isundefined(launch_tag) & timeout_pending(next) then launch_tag := next; end;
     end;
   end;
 
@@ -504,6 +507,7 @@ begin
     stage1.valid := true;
     stage1.kind := K_TIMEOUT;
     stage1.tag := launch_tag;
+    last_launch := launch_tag;
     spec_item(stage1);
   else
     clear_item(stage1);
@@ -532,6 +536,7 @@ begin
   written.valid := false;
   held := CREDIT_COUNT;
   done_count := 0;
+  last_launch := TAG_COUNT - 1;
 end;
 
 -- core side, between edges

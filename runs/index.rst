@@ -861,3 +861,17 @@ figure.
      - 56.8
      - CI on a fresh clone of the release 1.2 records with an empty HOME:
        passed in 664 s, regions as in release-12
+   * - bench-7
+     - b3dee9f, ee867d8
+     - RTL bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``test=timeout`` ends with every tag timing out again and again at
+       an epoch of 48 link cycles: it fails on the lowest-tag-first
+       selection (tags 55 to 63 wait 10,306 link cycles, bound 780) and
+       passes with the round robin (latest 458); mutants 93.3% and 90.0%
+       by the design's own bench (record: bench-7)
