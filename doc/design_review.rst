@@ -65,7 +65,8 @@ masks. Flow runs are named by their record in the run table.
        failure log in the band under the columns, every region sized from
        the first synthesis and held at 60% by the CI floorplan check, with
        a partial blockage over the channel in global placement.
-     - runs fp-1 and release-12 (region fill) and the floorplan check in CI
+     - runs fp-1, release-12 and release-13 (region fill) and the floorplan
+       check in CI
    * - R7
      - The grid has no layer joining M6 to M8, which are both horizontal, so
        the M9 pins reach nothing below M8.

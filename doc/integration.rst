@@ -435,5 +435,6 @@ Release 1.1.1
 Release 1.1.1 is a metal-only fix of release 1.1's layout (the
 specification's section Metal fixes), which reads 0x5242_02nn in ID and
 sets LOG_STATUS bit 4 while the failure log holds LOG_DEPTH entries. It was
-not released, and it does not apply to release 1.2, whose layout is new.
+not released, and it does not apply to releases 1.2 and 1.3, whose layouts
+are new.
 Its patch and scripts are kept in ``eco/``.

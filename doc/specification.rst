@@ -667,15 +667,16 @@ set in the middle of the range of 1% to 2% of the standard cell area
      - 1
      - 0.82%
 
-On release 1.2's global placement the reach of 20 um gives 59 clusters (19
-link, 39 core and 1 ring, 1,121 cells, 131.6 um2, 1.57% of the standard cell
-area), 8 in the west strip, 7 in the bank interface channel, 23 in the east
-region and 21 in the south band (run release-12). The spares raise the
-utilization after global placement from 56.8% to 57.5%. The flow stage ``4_2_spares`` inserts them and fails if a
-region gets no cluster. The hand-off list ``rbc_spares.txt`` gives each
-spare's instance, cell, domain, region and location on the final layout, and
-the views step fails if a register lies more than 23 um from a cluster of its
-domain there, which allows 3 um for legalization and repair.
+On release 1.3's global placement the reach of 20 um gives 62 clusters (19
+link, 42 core and 1 ring, 1,178 cells, 138.3 um2, 1.63% of the standard cell
+area), 8 in the west strip, 9 in the bank interface channel, 25 in the east
+region and 20 in the south band (run release-13). The spares raise the
+utilization after global placement from 57.2% to 57.9%. The flow stage
+``4_2_spares`` inserts them and fails if a region gets no cluster. The
+hand-off list ``rbc_spares.txt`` gives each spare's instance, cell, domain,
+region and location on the final layout, and the views step fails if a
+register lies more than 23 um from a cluster of its domain there, which allows
+3 um for legalization and repair.
 
 Metal fixes
 ~~~~~~~~~~~
@@ -708,7 +709,7 @@ the release.
 Release 1.1.1 is the first such fix (ID revision 0x02, LOG_STATUS bit 4
 for a full log). It is made on release 1.1's layout by
 ``eco/metal_fix.tcl`` as follows. It was not released, and it does not apply
-to release 1.2, whose layout is new.
+to releases 1.2 and 1.3, whose layouts are new.
 
 .. list-table::
    :header-rows: 1
@@ -1071,10 +1072,10 @@ fixed from the synthesized area at the freeze (core 111.02 x 178.20 um, die
      - east of the west strip, 25.6 um tall
      - 2,150 um2
 
-Release 1.2 measures as follows (run release-12), each region's standard
+Release 1.3 measures as follows (run release-13), each region's standard
 cells and taps over its free rows. The limit of 60% holds after global
 placement, where the check reads it. The clock trees, the spares and the
-repairs add 4.5 points of utilization after it, so the east region ends above
+repairs add 4.6 points of utilization after it, so the east region ends above
 60% on the final layout.
 
 .. list-table::
@@ -1086,21 +1087,21 @@ repairs add 4.5 points of utilization after it, so the east region ends above
      - Bank interface channel
      - East region
      - South band
-   * - after global placement (56.8% utilization)
-     - 46.2%
+   * - after global placement (57.2% utilization)
+     - 47.6%
+     - 51.6%
+     - 55.9%
+     - 48.4%
+   * - after placement, spares included (58.2%)
+     - 49.6%
+     - 55.8%
+     - 56.7%
+     - 49.7%
+   * - final layout before fill (61.8%)
      - 53.7%
-     - 55.3%
-     - 47.9%
-   * - after placement, spares included (57.7%)
-     - 48.3%
-     - 57.4%
-     - 56.0%
-     - 49.3%
-   * - final layout before fill (61.3%)
-     - 52.5%
-     - 59.6%
-     - 61.3%
-     - 52.1%
+     - 58.1%
+     - 62.3%
+     - 52.4%
 
 Scan chain split
 ~~~~~~~~~~~~~~~~

@@ -875,3 +875,43 @@ figure.
        selection (tags 55 to 63 wait 10,306 link cycles, bound 780) and
        passes with the round robin (latest 458); mutants 93.3% and 90.0%
        by the design's own bench (record: bench-7)
+   * - ci-14
+     - ee867d8
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 56.8
+     - CI on a fresh clone with an empty HOME: passed in 675 s, with the
+       round robin and the new ``test=timeout`` (die still sized from the
+       netlist)
+   * - release-13
+     - ee867d8, 3a84592, 0952b33, d1d2c84
+     - sign-off
+     - +16.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 61.8
+     - Release 1.3 from a clean checkout: the first try stopped at the
+       global-route gate (hold -7.1 ps after the incremental route, mended
+       by a second hold pass), the second ended SIGNOFF FAIL on the die
+       area (20,262 um2, the floorplan sized from the netlist) and the
+       record, and the third, in the frozen outline, passed make signoff
+       at d1d2c84 with the figures of ``--record``: SIGNOFF PASS with 29
+       checks (record: release-13)
+   * - release-13b
+     - d1d2c84
+     - sign-off, release bars
+     - +16.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 61.8
+     - ``--release`` on release-13's build: SIGNOFF PASS, 29 checks,
+       mutants 93.3% and 90.0% by the design's own bench (record:
+       release-13)

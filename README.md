@@ -7,19 +7,19 @@ the request generator with a verdict. It is an ASAP7 block with four clocks (`cl
 at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,600
 placed cells, closed in three modes (func, shift, capture).
 
-![final layout by unit, spare cells in yellow, run release-12](runs/release-12.png)
+![final layout by unit, spare cells in yellow, run release-13](runs/release-13.png)
 
-**Release 1.2 (commit 02654cd, runs release-12 and release-12b) is the signed-off release.** `make signoff`
-from a clean checkout beside the project's folder, with `build/` empty, built every stage at b7a2fcf and
-was stopped before its views step, whose new check would have failed correct SDC files; at 02654cd, which changes only the views check and documents, `make
-signoff` on the same build redid no stage, built the 21 hand-off views, and ended `make signoff: PASS`
-with **SIGNOFF PASS** at rbc (29 checks passed, the lock compared, the die_area_um2 goal met) and every
-project script passing (run release-12). `signoff run signoff/rbc.toml --release` on that build passed the
-release bars (run release-12b). Release 1.2 holds every floorplan region at 60% after global placement
-with a partial blockage over the bank interface channel, and hands over the SDC files per mode and corner,
-each naming sign-off's reference registers. The picture shows the final layout (stage `6_final`, no fill)
-with the cells coloured by unit and the spares in yellow; the congestion map at global routing is
-`runs/release-12-congestion.png`.
+**Release 1.3 (commit d1d2c84, stages built at 0952b33, runs release-13 and release-13b) is the signed-off
+release.** Its RTL returns every timed-out tag within a bound: the timeout events are searched in round
+robin, so that no tag waits behind the others without end when many tags time out (specification, section
+Timeouts and quarantine). `make signoff` from a clean checkout beside the project's folder, with `build/`
+empty, built every stage (run release-13, after two tries that are recorded there), and at d1d2c84, which
+adds only the figures that `signoff run --record` wrote, `make signoff` on the same build redid no stage
+and ended `make signoff: PASS` with **SIGNOFF PASS** at rbc (29 checks passed, the lock compared, the
+die_area_um2 goal met) and every project script passing. `signoff run signoff/rbc.toml --release` on that
+build passed the release bars (run release-13b). The picture shows the final layout (stage `6_final`, no
+fill) with the cells coloured by unit and the spares in yellow; the congestion map at global routing is
+`runs/release-13-congestion.png`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -27,77 +27,90 @@ with the cells coloured by unit and the spares in yellow; the congestion map at 
 | 1.0.1 | 0aa56cc | release-8 | the testbench's `test=reset_all,seed=3` run ends with a capture-mode case, so that the design's own bench meets the release bars, and `[[inserted]]` holds `scan_en` alone; RTL, constraints, flow and layout as in 1.0 |
 | 1.1 | 551ddcd (stages built at 613c2fd) | release-11, release-11b | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the second ECO step timed one corner at a time as sign-off is, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
 | 1.2 | 02654cd (stages built at b7a2fcf) | release-12, release-12b | a new placement: the bank interface channel held under 60% by a partial blockage in global placement (66.3% before, run fp-1), with 59 spare clusters placed anew; the SDC views written per mode and corner after the final SPEF, the Liberty views with the SPEF read first; RTL, floorplan and outline as in 1.1 |
+| 1.3 | d1d2c84 (stages built at 0952b33) | release-13, release-13b | timeout events in round robin (`rbc_merge`), so that a timed-out tag is returned at most six epochs plus 492 link cycles after its acceptance, with `test=timeout` ending on the case of every tag timing out (run bench-7); a new layout in the frozen outline, with a second hold repair after the global-route stage's incremental route; constraints as in 1.2 |
 
-Release 1.1.1, a metal-only fix of release 1.1's layout, was not released, and it does not apply to
-release 1.2's new layout. Its patch and scripts stay in `eco/`, outside make and CI (section Release
-1.1.1). The commits after 02654cd add run records, figures in the documents, two negative cases for the views
-check (489d9be) and this README; no stage or sign-off input differs.
+Release 1.1.1, a metal-only fix of release 1.1's layout, was not released, and it does not apply to the
+new layouts of releases 1.2 and 1.3. Its patch and scripts stay in `eco/`, outside make and CI (section
+Release 1.1.1). Release 1.3 is a new layout, so it needs no ECO script of its own. The commits after d1d2c84
+add run records, the layout pictures and this README; no stage or sign-off input differs.
 
 ## Targets and measured results
 
-Every figure below is from release 1.2's build, run release-12 (stages built at b7a2fcf, views, sign-off
-and own scripts at 02654cd; record `runs/release-12.rst`), unless the row names another run. Figures are at
+Every figure below is from release 1.3's build, run release-13 (stages built at 0952b33, views, sign-off
+and own scripts at d1d2c84; record `runs/release-13.rst`), unless the row names another run. Figures are at
 SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +16.9 ps (func and capture, SS, u_merge.outstanding[63] to timeout_tag[0] on clk_link); +309.3 ps at FF | release-12, 02654cd |
-| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +209.0 ps (SS) | release-12, 02654cd |
-| hold | at SS and FF, 8 ps uncertainty | +1.4 ps at FF in every mode (u_fail_log.g_entry[1].entry_data_low[187] to entry_data_high[123]); +8.8 ps at TT, +21.3 ps at SS | release-12, 02654cd |
-| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 244.2 and core 280.1 ps (func, capture), link 282.7 and core 310.0 ps (shift) | release-12, 02654cd |
-| clock skew, late arrival | under 80 ps, each fast domain and mode | link 33.2 ps, core 56.3 ps (every mode) | release-12, 02654cd |
-| port skew | sign-off's port budgets | within the budgets; shift 88.4 ps (at most 500) | release-12, 02654cd |
-| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2; 56.8% after global placement without the spares, 57.5% with them | release-12, 02654cd |
-| region fill | at most 60% after global placement (specification, section Outline and regions) | west 46.2%, channel 53.7%, east 55.3%, south 47.9% after global placement; on the final layout before fill 52.5%, 59.6%, 61.3% and 52.1% | release-12, 02654cd; fp-1 |
-| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-12, 02654cd |
-| global routing | no overflow | 0 on every layer | release-12, 02654cd |
-| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-12, 02654cd |
-| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 44 of 216 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-12, 02654cd |
-| SLVT share | at most 35% of cells | 2.1% (1,085 of 51,642) | release-12, 02654cd |
-| cells | about 48,000 placed | 51,642 placed and routed (44,803 synthesized, 1,121 spare cells), LOG_DEPTH 5 | release-12, 02654cd |
-| static IR drop | under 3% per rail | 1.78% (12.5 mV) at 96.9 mW, fed at the bump pads | release-12, 02654cd |
-| slew | Liberty's limits | worst 270.9 ps against 320 ps (SS) | release-12, 02654cd |
-| clock slew | 60 ps at TT | worst 37.9 ps | release-12, 02654cd |
-| capture masks | every bit that the pulse order changes is masked | 595 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-12, 02654cd |
-| beat rate | one beat per link cycle | 100% | release-12, 02654cd |
-| verdict latency | within 20 core cycles | 16.06 | release-12, 02654cd |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-12, 02654cd; release-12b |
-| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all (28 of 30) and 90.0% of control (18 of 20) by the design's own bench alone, at the release bars | release-12b, 02654cd |
-| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,121 cells in 59 clusters, 131.6 um2 (1.57%), every register within 19.9 um (reach 20 um) | release-12, 02654cd |
-| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 2.9%; every chain shifts on the final database | release-12, 02654cd |
-| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-12, 02654cd |
-| hand-off views | every item, with a manifest; SDC reference registers as sign-off's | 21 of 21 items, views check passing; every reference pin of the nine SDC files equals sign-off's (27 of 27 mode, corner and clock combinations) | release-12, 02654cd |
+| setup, fast clocks | 0.941 ns and 1.0 ns, 30 ps uncertainty | +16.1 ps (func and capture, SS, u_req_in.issued[61] to issued[52] on clk_core); +32.3 ps on clk_link (u_merge.outstanding[62] to timeout_tag[0]); +318.1 ps at FF | release-13, d1d2c84 |
+| setup, shift | scan_clk 10 ns, 300 ps uncertainty | +218.6 ps (SS) | release-13, d1d2c84 |
+| hold | at SS and FF, 8 ps uncertainty | +2.2 ps at FF in every mode (u_fail_log.g_entry[4].entry_data_high[302] to u_checker.c4_address[27]); +7.7 ps at TT, +18.0 ps at SS | release-13, d1d2c84 |
+| insertion delay, late arrival with the 5% derate | under 350 ps through the controller, each fast domain and mode | link 240.1 and core 280.5 ps (func, capture), link 281.9 and core 308.6 ps (shift) | release-13, d1d2c84 |
+| clock skew, late arrival | under 80 ps, each fast domain and mode | link 25.0 ps, core 49.9 ps (every mode) | release-13, d1d2c84 |
+| port skew | sign-off's port budgets | within the budgets; shift 91.5 ps (at most 500) | release-13, d1d2c84 |
+| outline | at most 20,104 um2, 1.6 tall to 1 wide, 56% starting utilization | 112.10 x 179.33 um (1.600), 20,103 um2, frozen since release 1.0; 57.2% after global placement without the spares, 57.9% with them | release-13, d1d2c84 |
+| region fill | at most 60% after global placement (specification, section Outline and regions) | west 47.6%, channel 51.6%, east 55.9%, south 48.4% after global placement; on the final layout before fill 53.7%, 58.1%, 62.3% and 52.4% | release-13, d1d2c84; fp-1 |
+| west-edge pin order | as in the integration notes | 300 pins in order, on M4, 0.48 um apart in each group; LEF and pin order view agree | release-13, d1d2c84 |
+| global routing | no overflow | 0 on every layer | release-13, d1d2c84 |
+| detailed routing | no violation, no antenna | 0 and 0 after the route and after both ECO steps | release-13, d1d2c84 |
+| DRC, LVS | no violation; layout matches the netlist | DRC: 0 judged violations (the kit's deck on 46 of 228 windows, as sign-off samples them); LVS passes (sign-off traces metal and vias to the cells' pins, since the kit has no LVS deck) | release-13, d1d2c84 |
+| SLVT share | at most 35% of cells | 2.1% (1,105 of 52,789) | release-13, d1d2c84 |
+| cells | about 48,000 placed | 52,789 placed and routed (45,622 synthesized, 1,178 spare cells), LOG_DEPTH 5 | release-13, d1d2c84 |
+| static IR drop | under 3% per rail | 1.77% (12.4 mV) at 97.1 mW, fed at the bump pads | release-13, d1d2c84 |
+| slew | Liberty's limits | worst 268.3 ps against 320 ps (SS) | release-13, d1d2c84 |
+| clock slew | 60 ps at TT | worst 26.2 ps | release-13, d1d2c84 |
+| capture masks | every bit that the pulse order changes is masked | 637 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-13, d1d2c84 |
+| beat rate | one beat per link cycle | 100% | release-13, d1d2c84 |
+| verdict latency | within 20 core cycles | 16.06 | release-13, d1d2c84 |
+| timeout return | every timed-out tag returned within a bound, at every epoch length from 16 and any number of tags timing out (issue 27) | at most six epochs plus 492 link cycles after acceptance, derived in the specification's sections Timeouts and quarantine and Credits; with all 64 tags timing out again and again at an epoch of 48, 26 or 27 returns per tag in 10 us, the latest 458 link cycles after its request (bound 780) | bench-7, ee867d8 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-13, d1d2c84; release-13b |
+| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all (28 of 30) and 90.0% of control (18 of 20) by the design's own bench alone, at the release bars | release-13b, d1d2c84 |
+| spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,178 cells in 62 clusters, 138.3 um2 (1.63%), every register within 19.7 um (reach 20 um) | release-13, d1d2c84 |
+| scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 0.5%; every chain shifts on the final database | release-13, d1d2c84 |
+| controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-13, d1d2c84 |
+| hand-off views | every item, with a manifest; SDC reference registers as sign-off's | 21 of 21 items, views check passing; each of the nine SDC files names the same reference pins as sign-off's effective SDC of its mode and corner | release-13, d1d2c84 |
 
 ## Closed and open
 
-Closed, each shown by release-12 and release-12b unless another run is named:
+Closed, each shown by release-13 and release-13b unless another run is named:
 
-* The locked limits hold the outline goal; the goal is met (20,103 um2), and the lock is compared in
-  release-12, whose clone lies beside the project's folder.
-* `signoff run signoff/rbc.toml --release` passes on release 1.2 (run release-12b), release 1.1 (run
-  release-11b) and release 1.0.1 (run release-8).
+* Timeouts (issue 27): the timeout events are searched in round robin, from the tag after the one last
+  taken, so an event waits for at most one event of each other tag, at most 226 link cycles after its tick,
+  and a timed-out tag is returned at most six epochs plus 492 link cycles after its acceptance
+  (specification, sections Timeouts and quarantine and Credits; interface specification, section Key and
+  timeout). `test=timeout` ends with every tag timing out again and again at an epoch of 48 link cycles and
+  fails on the old selection (tags 55 to 63 returned once in 10 us); the pipeline model searches the same
+  way (run bench-7).
+* The documents give the requests around a `clk_link` stop (23 link cycles after the restart, counted while
+  the clock runs) and the interface's timeout tick while `clk_core` is stopped (issue 28).
+* The outline is frozen: the floorplan keeps release 1.0's core width, so the round robin's cells raise the
+  utilization (57.2% after global placement) and not the die, and the die_area_um2 goal is met (20,103
+  um2). The lock is compared in release-13, whose clone lies beside the project's folder.
+* `signoff run signoff/rbc.toml --release` passes on release 1.3 (run release-13b), release 1.2 (run
+  release-12b), release 1.1 (run release-11b) and release 1.0.1 (run release-8).
 * The hand-off SDC files take their port reference registers as sign-off does: the views step writes each
   mode at each corner (SS, TT, FF) in a session of its own, with that corner's libraries and the final SPEF
-  read before the constraints, and the Liberty views read the SPEF first too. In release-12 all 27 mode,
-  corner and clock combinations name sign-off's pins (in 6 of them, scan_clk in func and capture, there is
-  none), and the old order (SS alone, no SPEF) named other registers in each of the other 21, clocked 1.9
-  to 6.3 ps apart where measured. The views check fails a file with no reference pin,
-  or with a clock that has port delays with and without one (two cases of `scripts/negative_checks.sh`),
-  and `MANIFEST` lists every reference pin.
+  read before the constraints, and the Liberty views read the SPEF first too. In release-13 each of the nine
+  files names the same reference pins as sign-off's effective SDC; in release-12 the old order (SS alone,
+  no SPEF) named other registers, clocked 1.9 to 6.3 ps apart where measured. The views check fails a file
+  with no reference pin, or with a clock that has port delays with and without one (two cases of
+  `scripts/negative_checks.sh`), and `MANIFEST` lists every reference pin.
 * Region fill: the floorplan check fails a region above 60% or below 40% after global placement, as the
-  specification holds it. Release 1.1's flow fails it (bank interface channel 66.3%, run fp-1); a wider
-  channel gained a point only, since the placer fills it past its density, so global placement sets a
-  partial blockage of 85% over the channel and removes it after. Release 1.2 measures 53.7% there, and a
-  negative case that moves east region cells into the channel fails the check.
-* Spare cells for metal-only fixes (specification, section Spare cells): 59 clusters of 19 cells, one clock
-  domain each, every register within 19.9 um of a cluster of its domain on the final layout (reach 20 um),
-  1,121 cells and 131.6 um2, 1.57% of the standard cell area, 7 of the clusters in the channel.
+  specification holds it. Release 1.1's flow fails it (bank interface channel 66.3%, run fp-1), so global
+  placement sets a partial blockage of 85% over the channel and removes it after. Release 1.3 measures
+  51.6% there, and a negative case that moves east region cells into the channel fails the check
+  (release-12).
+* Spare cells for metal-only fixes (specification, section Spare cells): 62 clusters of 19 cells, one clock
+  domain each, every register within 19.7 um of a cluster of its domain on the final layout (reach 20 um),
+  1,178 cells and 138.3 um2, 1.63% of the standard cell area, 9 of the clusters in the channel.
   `make views` writes their list (`rbc_spares.txt`).
 * The ECO routes: `flow/heal_splits.py` merges the straight wires that the route stage stores split at a
   router tile boundary (DRT-1231 in every run from release-4 to release-8) before every ECO route, and each
-  ECO step destroys the wires of the nets whose pins changed or moved and of no other. In release-12 both
-  steps routed at their first try: the first destroyed 147 nets' wires (74 of them new nets), the second
-  124 (62 new).
+  ECO step destroys the wires of the nets whose pins changed or moved and of no other. In release-13 both
+  steps routed at their first try: the first destroyed 112 nets' wires (58 of them new nets), the second
+  166 (83 new).
+* The global-route stage repairs hold once more when its incremental route leaves a miss (release-13's first
+  try stopped at its gate, -7.1 ps on a port path after the first repair).
 * `make views` builds all 21 hand-off items with a manifest, the spare list and the final GDS's per-layer
   digest (`scripts/gds_layers.py`) included.
 * Gate-level simulation drives `test_mode` from the bench, and equivalence and the RTL comparison pass with
@@ -115,29 +128,36 @@ Open:
   Mutant 100 survives every bench, and mutant 93 survives in sign-off's run (the project's own proof shows
   it equivalent at the checker's ports, which sign-off does not count); 18 of 20 control mutants are caught
   (`signoff/pending`, mutant_survivors).
-* The east region ends at 61.3% on the final layout before fill: the 60% limit holds after global
-  placement, where the check reads it, and the clock trees, spares and repairs add 4.5 points of
+* While timeout events fall due faster than one per three link cycles (more than about 0.9 E tags timing
+  out again and again, E the epoch length in link cycles), credits stay held without a break and the link
+  layer can send only the beats of the credits that it holds (specification, section Credits). The bench
+  case of every tag timing out sends no beat, so it does not measure the credit hold.
+* The east region ends at 62.3% on the final layout before fill: the 60% limit holds after global
+  placement, where the check reads it, and the clock trees, spares and repairs add 4.6 points of
   utilization after that stage.
-* The hold margin is 1.4 ps at FF (inside the failure log, in every mode), against 2.7 ps in release 1.1.
+* The hold margin is 2.2 ps at FF (inside the failure log, in every mode).
+* The global-route stage's second hold repair is undone in part by its own incremental route: in release-13
+  `cpl_data[230]` to `beat_data[230]` ended at -4.2 ps there, inside the stage's gate, and the first ECO
+  step repaired it; the cause of the move was not traced.
 * The register files have a typical view only, so the SS and FF figures through them, the power and IR
   drop through them, and the Liberty views at SS and FF, are estimates.
-* DRC runs the deck on 44 of the die's 216 windows, as sign-off samples them, and the register files are
+* DRC runs the deck on 46 of the die's 228 windows, as sign-off samples them, and the register files are
   black boxes in DRC and LVS.
 * The stages differ between machines from the clock tree on (section Use); the cause is not known.
 * The first ECO step still reads the flow's constraints with both corners loaded and before the
   parasitics, so its port budgets can count from other registers than sign-off's (run refpin-1); the second
   step and the final timing read them as sign-off does.
-* The ECO steps still leave nets that they did not change with other wiring: in release-12, 106 and 91
-  nets beyond the destroyed ones that existed before the step, 42 and 41 of them clock nets with the tree's
-  non-default rule, whose wires a new router session reads as too close to their own pins and rails under
-  the rule and rips up (run eco-5); the first step's others include the 10 merged nets, and the rest are
-  neighbours that the router moved while it mended the changed nets.
+* The ECO steps still leave nets that they did not change with other wiring: in release-13, 109 and 73
+  nets beyond the destroyed ones that existed before the step (in release-12, 106 and 91, of which 42 and
+  41 were clock nets with the tree's non-default rule, whose wires a new router session reads as too close
+  to their own pins and rails under the rule and rips up, run eco-5); the rest are neighbours that the
+  router moved while it mended the changed nets, and the merged nets of the first step.
 
 ## Release 1.1.1
 
 Release 1.1.1 is a metal-only fix of release 1.1's layout (specification, section Metal fixes): ID bits
 15:8 read 0x02, and LOG_STATUS bit 4 reads 1 while the failure log holds LOG_DEPTH entries. It was not
-released. Release 1.2's layout is new, so the fix has no base there. Its files stay in `eco/`
+released. The layouts of releases 1.2 and 1.3 are new, so the fix has no base there. Its files stay in `eco/`
 (`rbc-1.1.1.patch`, `metal_fix.tcl`, `restore_wires.py`, `eco_final.tcl`, `eco.mk`, the committed digest
 `rbc-1.1_gds_layers.txt`) with `signoff/rbc_eco.toml`; neither make nor CI runs them at the commits after
 70a8dc1. They run at **70a8dc1**, whose flow builds release 1.1's layout: there `make eco-src` applies the
