@@ -915,3 +915,14 @@ figure.
      - ``--release`` on release-13's build: SIGNOFF PASS, 29 checks,
        mutants 93.3% and 90.0% by the design's own bench (record:
        release-13)
+   * - ci-15
+     - d1d2c84
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 57.2
+     - CI on a fresh clone of release 1.3 with an empty HOME: passed in
+       702 s, in the frozen outline

@@ -205,6 +205,20 @@ At the release bars the design's own bench catches 28 of 30 mutants (93.3%,
 bar 85%) and 18 of 20 control mutants (90.0%, bar 70%), with survivors 3,
 18, 93 and 100 as in release 1.2.
 
-Not run on this layout: ``scripts/negative_checks.sh`` (last run on
-release-12's build at 489d9be) and Release 1.1.1's metal fix, which does not
-apply to it.
+Negative checks
+---------------
+
+``scripts/negative_checks.sh`` in the second clone at d1d2c84 on this build,
+after the sign-off runs, caught every fault, for example:
+
+.. code-block:: text
+
+   region_full: caught: FAIL region channel is 65.0% full
+   capture_drop: caught: capture_masks: FAIL (1 of 223 differing bits not on the list)
+   sdc_no_reference: caught: sdc: FAIL .../sdc/no_reference.sdc: no port delay has a reference pin
+   sdc_mixed_reference: caught: sdc: FAIL .../sdc/mixed_reference.sdc: some port delays on scan_clk have a reference pin and some have none
+   negative_checks: PASS
+
+CI passed on a fresh clone of d1d2c84 with an empty HOME in 702 s (run
+ci-15). Release 1.1.1's metal fix was not run, as it does not apply to this
+layout.
