@@ -4,7 +4,7 @@ Roskilde-RBC (`rbc`) is the split-completion reassembly checker for one x8 link 
 It collects the partial completions of up to 64 outstanding reads in eight register-file banks, checks each
 completed read against data regenerated from its address and seed, logs failures, and returns every tag to
 the request generator with a verdict. It is an ASAP7 block with four clocks (`clk_link` at 1.0 GHz, `clk_core`
-at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 51,600
+at 1.0625 GHz, `clk_ring` at 50 MHz and `scan_clk` at 100 MHz), ten register-file macros and about 52,800
 placed cells, closed in three modes (func, shift, capture).
 
 ![final layout by unit, spare cells in yellow, run release-13](runs/release-13.png)
@@ -17,7 +17,8 @@ empty, built every stage (run release-13, after two tries that are recorded ther
 adds only the figures that `signoff run --record` wrote, `make signoff` on the same build redid no stage
 and ended `make signoff: PASS` with **SIGNOFF PASS** at rbc (29 checks passed, the lock compared, the
 die_area_um2 goal met) and every project script passing. `signoff run signoff/rbc.toml --release` on that
-build passed the release bars (run release-13b). The picture shows the final layout (stage `6_final`, no
+build passed the release bars (run release-13b), and CI passed on a fresh clone of d1d2c84 with an empty HOME
+(run ci-15). The picture shows the final layout (stage `6_final`, no
 fill) with the cells coloured by unit and the spares in yellow; the congestion map at global routing is
 `runs/release-13-congestion.png`.
 
@@ -32,7 +33,7 @@ fill) with the cells coloured by unit and the spares in yellow; the congestion m
 Release 1.1.1, a metal-only fix of release 1.1's layout, was not released, and it does not apply to the
 new layouts of releases 1.2 and 1.3. Its patch and scripts stay in `eco/`, outside make and CI (section
 Release 1.1.1). Release 1.3 is a new layout, so it needs no ECO script of its own. The commits after d1d2c84
-add run records, the layout pictures and this README; no stage or sign-off input differs.
+change only documents, run records, the layout pictures and this README; no stage input differs.
 
 ## Targets and measured results
 
