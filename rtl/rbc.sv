@@ -169,7 +169,7 @@ module rbc #(
   logic [5:0]  write_tag;
   logic        done_push;
   logic [15:0] done_word_in;
-  logic        timeout_pending;
+  logic        credit_hold;
   logic        timeout_room;
 
   rbc_merge u_merge (
@@ -201,7 +201,7 @@ module rbc #(
     .done_data(done_word_in),
     .timeout_valid(timeout_valid),
     .timeout_tag(timeout_tag),
-    .timeout_pending(timeout_pending)
+    .credit_hold(credit_hold)
   );
 
   rbc_sram_64x64 u_cov (
@@ -348,7 +348,7 @@ module rbc #(
     .reset_n(link_rst_n),
     .beat_accepted(beat_valid),
     .queue_free(done_free),
-    .timeout_pending(timeout_pending),
+    .credit_hold(credit_hold),
     .timeout_room(timeout_room),
     .cpl_credit(cpl_credit)
   );

@@ -7,7 +7,7 @@ module rbc_credit #(
   input  logic                  reset_n,
   input  logic                  beat_accepted,
   input  logic [FREE_WIDTH-1:0] queue_free,
-  input  logic                  timeout_pending,
+  input  logic                  credit_hold,
   output logic                  timeout_room,
   output logic                  cpl_credit
 );
@@ -23,7 +23,7 @@ module rbc_credit #(
 
   // a timeout event takes an empty slot without a credit, so it needs one entry more
   assign timeout_room = (queue_free > FREE_WIDTH'(RESERVE));
-  assign return_credit = ((owed != '0) | beat_accepted) & room & ~timeout_pending;
+  assign return_credit = ((owed != '0) | beat_accepted) & room & ~credit_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -34,7 +34,7 @@ module rbc_merge (
 
   output logic        timeout_valid,
   output logic [5:0]  timeout_tag,
-  output logic        timeout_pending
+  output logic        credit_hold
 );
 
   localparam logic [1:0] KIND_COMPLETE = 2'd0;
@@ -111,6 +111,8 @@ module rbc_merge (
   logic [5:0]  expired_first;
   logic [5:0]  expired_after_first;
   logic [5:0]  expired_next;
+  logic        timeout_due;
+  logic        offer_l0;
 
   // issue notices
   logic [5:0]  issue_tag;
@@ -337,16 +339,29 @@ module rbc_merge (
 
   assign expired_next = (expired_after != '0) ? expired_after_first : expired_first;
 
+  assign timeout_due = timeout_enable & (expired != '0);
+
   // An offer lasts one cycle and is not renewed while a taken event sits in L0,
   // because that tag's age is cleared only as the event leaves L0. An event is
   // offered only while the done queue has room for it beyond the credit reserve.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       timeout_valid <= 1'b0;
-      timeout_pending <= 1'b0;
     end else begin
-      timeout_valid <= timeout_enable & (expired != '0) & timeout_room & ~timeout_valid & ~beat_timeout;
-      timeout_pending <= timeout_enable & (expired != '0);
+      timeout_valid <= timeout_due & timeout_room & ~timeout_valid & ~beat_timeout;
+    end
+  end
+
+  // Credits are held from the cycle after a beat takes the slot of an offered event until
+  // an event enters L0, or until no event is due. While the credits are held, the link layer
+  // can send only the beats of the credits in hand, so an offered slot comes empty.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offer_l0 <= 1'b0;
+      credit_hold <= 1'b0;
+    end else begin
+      offer_l0 <= timeout_valid;
+      credit_hold <= timeout_due & ~beat_timeout & (credit_hold | (beat_valid & offer_l0));
     end
   end
 

@@ -188,6 +188,10 @@ package rbc_scoreboard_pkg;
     real timeout_extra;
     real timeout_worst;
     bit auto_may_timeout;
+    // requests for tags below auto_silent_tags, and requests accepted before link cycle
+    // auto_silent_until, get no beat and may time out
+    int auto_silent_tags;
+    longint auto_silent_until;
     real latency_worst;
     int latency_samples;
     bit measure_latency;
@@ -268,6 +272,8 @@ package rbc_scoreboard_pkg;
       timeout_extra = 0.0;
       timeout_worst = 0.0;
       auto_may_timeout = 0;
+      auto_silent_tags = 0;
+      auto_silent_until = 0;
       latency_worst = 0.0;
       latency_samples = 0;
       measure_latency = 0;
@@ -651,6 +657,8 @@ package rbc_scoreboard_pkg;
         job = job_of(random_request(free[$urandom_range(free.size() - 1)], auto_min_length, auto_max_length),
                    auto_plan, auto_delay);
         job.spread = auto_spread;
+        // a whole request's beats come at a random delay within the spread
+        if (auto_plan == PLAN_WHOLE && auto_spread > 0) job.delay += $urandom_range(auto_spread);
         if ($urandom_range(99) < auto_corrupt_pct)
           job.corrupt = random_corruption(int'(job.request.length), $urandom_range(3, 1));
         if (auto_corrupt_all) job.corrupt = '1;
@@ -663,6 +671,7 @@ package rbc_scoreboard_pkg;
     function void accept_request(real edge_time, logic link_reset_n);
       job_t job = pending_job;
       int tag = int'(job.request.tag);
+      bit silent;
       pending = 0;
       accepted_total++;
       if (link_reset_window && link_reset_n) begin
@@ -675,9 +684,10 @@ package rbc_scoreboard_pkg;
       end else begin
         accept_time[tag] = edge_time;
         accept_link_cycle[tag] = link_cycle;
+        silent = tag < auto_silent_tags || link_cycle < auto_silent_until;
         if (!link_reset_n || link_reset_window) model.may_link_reset[tag] = 1;
-        else plan_beats(job);
-        if (auto_may_timeout) model.allow_timeout(tag);
+        else if (!silent) plan_beats(job);
+        if (auto_may_timeout || silent) model.allow_timeout(tag);
       end
       if (job.id >= 0) job_done[job.id] = 1;
     endfunction

@@ -815,11 +815,12 @@ module rbc_tb;
     // of 48 link cycles, requests of 8 DWs for tags 0 to 63 on consecutive core edges, no beat at all,
     // and each returned tag requested again at the next free core edge, for 10 us. The timeout events
     // are due faster than they can enter L1, so every tag's two events wait behind those of the others.
-    // Each return must lie within the bound of that section (the scoreboard's window, widened by two
-    // event waits), and every tag must come back at least as often as that bound allows.
+    // With no beat, no offered slot is taken, so an event waits at most 192 link cycles. Each return
+    // must lie within the bound of that section (the scoreboard's window, widened by two such event
+    // waits), and every tag must come back at least as often as that bound allows.
     begin
       int storm_epoch = 48;
-      int event_wait = 226;
+      int event_wait = 192;
       real run_ns = 10000.0;
       real bound_ns;
       int fewest = 1000000;
@@ -854,6 +855,172 @@ module rbc_tb;
       bench.timeout_extra = 0.0;
       set_configuration(model.key, 32'h8000_0000 | epoch);
       check_all("timeout storm", 0);
+    end
+
+    // Credits are held after a beat takes the slot offered to a timeout event only while an event is
+    // due (specification, section Credits). One tag at a time, at an epoch of 16 link cycles, has its
+    // final beat 50 link cycles after its acceptance, and each tag is accepted one link cycle later in
+    // the epoch than the one before, so the final beat sweeps across the tag's own timeout offer; in
+    // one of the 17 phases it takes the offered slot and completes the tag, with beats of a tag that is
+    // not issued in the slots of the renewed offers, and no event is due after that. After each tag is
+    // returned the link layer must hold all 16 credits again.
+    begin
+      int race_epoch = 16;
+      int completed = 0;
+      longint checked_at = model.checked;
+      longint sweep_start;
+      set_configuration(model.key, 32'h8000_0000 | race_epoch);
+      sweep_start = bench.link_cycle + 4;
+      for (int i = 0; i < race_epoch + 1; i++) begin
+        request_t request = bench.random_request(i, 8, 8);
+        longint accepted_at;
+        wait_link_cycle(sweep_start + (12 * race_epoch + 1) * i - 1);
+        issue(request, accepted_at);
+        bench.script_push(bench.make_beat(request, 0, 4, '0), accepted_at + 13, 0);
+        fork
+          begin
+            automatic request_t race = request;
+            automatic longint final_cycle = accepted_at + 2 * race_epoch + 18;
+            wait_link_cycle(final_cycle - 2);
+            model.allow_timeout(int'(race.tag));
+            bench.script_push(bench.make_beat(race, 4, 4, '0), final_cycle, 0);
+            // five beats for a tag that is not issued follow in the next cycles, so the offers that
+            // follow the final beat find their slots taken until the tag has retired
+            for (int k = 0; k < 5; k++)
+              bench.script_push(bench.make_beat(bench.random_request(63, 8, 8), 0, 8, '0), 0, 1);
+          end
+        join_none
+        wait_returned(i);
+        link_cycles(40);
+        if (bench.credits != 16)
+          bench.fail($sformatf("credit race: the link layer holds %0d credits 40 link cycles after tag %0d was returned, 16 expected",
+                               bench.credits, i));
+      end
+      completed = int'(model.checked - checked_at);
+      $display("credit race: %0d of %0d tags completed, %0d timed out, every credit returned after each",
+               completed, race_epoch + 1, race_epoch + 1 - completed);
+      if (completed == 0 || completed == race_epoch + 1) bench.fail("credit race: the final beats did not straddle the timeout");
+      set_configuration(model.key, 32'h8000_0000 | epoch);
+      check_all("credit race", 0);
+    end
+
+    // Credits while timeout events fall due faster than they can enter L1 (specification, section
+    // Credits): an epoch of 32 link cycles, requests of 8 DWs for tags 0 to 63 on consecutive core
+    // edges, and each returned tag requested again at the next free core edge, for 10 us. Tags 0 to 39
+    // get no beat and time out again and again. Every request of tags 40 to 63 gets one good beat of
+    // 8 DWs 13 link cycles after its acceptance, or at the first link edge after that at which the link
+    // layer holds a credit, and must be checked (the reference model fails a timeout of such a tag).
+    // Timed-out tags must be returned within the bound of section Timeouts and quarantine, and every
+    // tag as often as the bounds allow.
+    begin
+      int storm_epoch = 32;
+      int event_wait = 610;
+      int silent = 40;
+      real run_ns = 10000.0;
+      real bound_ns;
+      real trip_ns;
+      int no_credit = 0;
+      int fewest [2] = '{1000000, 1000000};
+      int wanted [2];
+      longint returns_before;
+      longint checked_before;
+      bit counting = 1;
+      set_configuration(model.key, 32'h8000_0000 | storm_epoch);
+      for (int tag = 0; tag < 64; tag++) bench.return_count[tag] = 0;
+      bench.timeout_worst = 0.0;
+      returns_before = bench.timeout_returns;
+      checked_before = model.checked;
+      bench.auto_silent_tags = silent;
+      bench.timeout_extra = 2.0 * event_wait;
+      bound_ns = (6.0 * storm_epoch + 40.0 + 2.0 * event_wait) * bench.link_period;
+      // a good request's trip: 13 link cycles to its beat, a credit hold of at most 34 link cycles
+      // and 4 more once the link layer's credits are spent, then the verdict (at most 17 core cycles,
+      // section Verdict latency) and 8 core cycles for the return and the next request
+      trip_ns = (13.0 + 34.0 + 4.0) * bench.link_period + (17.0 + 8.0) * bench.core_period;
+      for (int tag = 0; tag < 64; tag++)
+        void'(bench.submit(bench.job_of(bench.random_request(tag, 8, 8), PLAN_WHOLE, 13)));
+      bench.auto_traffic(PLAN_WHOLE, 8, 8, 13, 0, 1000000);
+      fork
+        while (counting) begin
+          @(posedge clk_link);
+          if (cpl_credit !== 1'b1) no_credit++;
+        end
+      join_none
+      #(run_ns);
+      counting = 0;
+      bench.auto_left = 0;
+      drain(2.0 * bound_ns, "credit storm");
+      bench.auto_silent_tags = 0;
+      wanted[0] = int'($floor(run_ns / (bound_ns + 8.0 * bench.core_period)));
+      wanted[1] = int'($floor(run_ns / trip_ns));
+      for (int tag = 0; tag < 64; tag++) begin
+        int good = tag >= silent;
+        if (bench.return_count[tag] < fewest[good]) fewest[good] = bench.return_count[tag];
+        if (bench.return_count[tag] < wanted[good])
+          bench.fail($sformatf("credit storm: tag %0d returned %0d times, at least %0d expected", tag,
+                               bench.return_count[tag], wanted[good]));
+      end
+      $display("credit storm: %0d timeouts (at least %0d per tag), %0d checked (at least %0d per tag), cpl_credit low in %0d link cycles, latest timeout %0.1f link cycles after its request (bound %0d)",
+               bench.timeout_returns - returns_before, fewest[0], model.checked - checked_before, fewest[1], no_credit,
+               bench.timeout_worst, 6 * storm_epoch + 40 + 2 * event_wait);
+      bench.timeout_extra = 0.0;
+      set_configuration(model.key, 32'h8000_0000 | epoch);
+      check_all("credit storm", 0);
+    end
+
+    // An outage of the link at the shortest epoch, 16 link cycles: the same start, and no beat for any
+    // request accepted in the first 2 us. After that every request of tags 40 to 63 gets one good beat
+    // of 8 DWs 13 to 30 link cycles after its acceptance and must be checked, so the port returns to
+    // normal by itself. The requests of the outage are returned within the timeout bound, and each good
+    // tag then completes at least once per trip as above, with 30 link cycles to its beat.
+    begin
+      int storm_epoch = 16;
+      int event_wait = 610;
+      int silent = 40;
+      real run_ns = 10000.0;
+      real outage_ns = 2000.0;
+      real bound_ns;
+      real trip_ns;
+      longint outage_end;
+      longint checked_before;
+      int no_credit = 0;
+      int wanted;
+      bit counting = 1;
+      set_configuration(model.key, 32'h8000_0000 | storm_epoch);
+      bench.timeout_worst = 0.0;
+      bench.timeout_extra = 2.0 * event_wait;
+      bound_ns = (6.0 * storm_epoch + 40.0 + 2.0 * event_wait) * bench.link_period;
+      trip_ns = (30.0 + 34.0 + 4.0) * bench.link_period + (17.0 + 8.0) * bench.core_period;
+      wanted = (64 - silent) * int'($floor((run_ns - bound_ns) / trip_ns));
+      outage_end = bench.link_cycle + longint'($ceil(outage_ns / bench.link_period));
+      bench.auto_silent_until = outage_end;
+      bench.auto_silent_tags = silent;
+      for (int tag = 0; tag < 64; tag++)
+        void'(bench.submit(bench.job_of(bench.random_request(tag, 8, 8), PLAN_WHOLE, 13)));
+      bench.auto_traffic(PLAN_WHOLE, 8, 8, 13, 17, 1000000);
+      wait_link_cycle(outage_end);
+      checked_before = model.checked;
+      fork
+        while (counting) begin
+          @(posedge clk_link);
+          if (cpl_credit !== 1'b1) no_credit++;
+        end
+      join_none
+      #(run_ns);
+      counting = 0;
+      $display("link outage: %0d checked in the %0.0f ns after it (at least %0d expected), cpl_credit low in %0d link cycles, latest timeout %0.1f link cycles after its request (bound %0d)",
+               model.checked - checked_before, run_ns, wanted, no_credit, bench.timeout_worst,
+               6 * storm_epoch + 40 + 2 * event_wait);
+      if (model.checked - checked_before < wanted)
+        bench.fail($sformatf("link outage: %0d requests checked after it, at least %0d expected",
+                             model.checked - checked_before, wanted));
+      bench.auto_left = 0;
+      drain(2.0 * bound_ns, "link outage");
+      bench.auto_silent_until = 0;
+      bench.auto_silent_tags = 0;
+      bench.timeout_extra = 0.0;
+      set_configuration(model.key, 32'h8000_0000 | epoch);
+      check_all("link outage", 0);
     end
   endtask
 
