@@ -108,8 +108,11 @@ masks. Flow runs are named by their record in the run table.
      - Withholding one credit does not open a slot for a timeout when the
        link layer's credit loop is shorter than 16 cycles.
      - minor
-     - No credit is returned while a timeout event waits for its slot.
-     - ``test=timeout``
+     - Credits are held from the second cycle after a beat takes the slot
+       offered to a timeout event until an event enters L1, at most 34 link
+       cycles at a time, so the slot comes and credits flow between holds
+       however many tags time out (specification, section Credits).
+     - ``test=timeout``, the credit-hold model
    * - R13
      - A done queue of 32 events throttles a run of final beats of long tags
        to about 0.53 beats per cycle.

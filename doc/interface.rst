@@ -246,9 +246,12 @@ high for 16 consecutive cycles, starting no later than the fourth rising
 edge of ``clk_link`` after ``rst_link_n`` rises. After that, the block owes
 one credit for each beat that it samples and returns owed credits one per
 cycle, the first of them at the edge after the beat is sampled. A credit is
-held back while the done queue has fewer than 20 free entries or a timeout
-event is due, and is returned later (specification, section Credits, gives
-how long). The credits returned
+held back while the done queue has fewer than 20 free entries, and from the
+second cycle after a beat that takes a cycle which the block had offered to
+a timeout event until an event enters, for at most 34 link cycles at a time; once
+the link layer has sent the beat of its last credit, ``cpl_credit`` is high
+again at the latest in the fifth cycle after that beat, while the done queue
+has room (specification, section Credits). The credits returned
 since the end of the link reset never exceed the beats sampled since then
 by more than 16.
 
@@ -518,9 +521,9 @@ write of KEY_HI alone uses the last staged KEY_LO.
 
 An epoch length below 16 acts as 16. A tag times out at the third epoch tick
 after its issue notice and is returned with ``ret_error`` at the third tick
-after that, each up to 226 link cycles later while other tags' timeout
-events go first (at most six epochs plus 492 link cycles after its
-acceptance), except that while ``clk_core`` is stopped with 20 or fewer free
+after that, each up to 610 link cycles later while other tags' timeout
+events go first and beats take the cycles offered to them (at most six
+epochs plus 1,260 link cycles after its acceptance), except that while ``clk_core`` is stopped with 20 or fewer free
 entries in the done queue both wait until it resumes (specification, section
 Timeouts and quarantine). With the enable bit clear no tag ages, and a
 quarantined tag stays quarantined until the bit is set again. A new TIMEOUT

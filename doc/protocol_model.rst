@@ -9,20 +9,25 @@ it. Two Murphi models check this protocol with rumur. The message model
 (``model/tag_life.m``) follows the messages of two tags through both queues and
 both resets. The pipeline model (``model/merge_pipeline.m``) follows the link
 merge pipeline cycle by cycle with its tables and bypasses and compares every
-done event with an abstract coverage set.
+done event with an abstract coverage set. A third model, the credit-hold model
+(``model/credit_hold.py``), is a cycle model in Python of the timeout offers,
+the credit hold and the credit return, run against the bounds of the
+specification, section Credits.
 
 Running the models
 ------------------
 
 ``make model`` runs ``model/run.sh``, which can also be called directly. For
-each model it generates the verifier with rumur, compiles it with
+each Murphi model it generates the verifier with rumur, compiles it with
 ``gcc -std=c11 -O2 -mcx16`` and runs it on four threads with a limit of
-300 s. It prints one line per model with the number of states, the run time and
-the result, and exits non-zero on any failed assertion or invariant, deadlock,
-failed liveness property, cover that is never reached, time-out, or missing
-rumur. Logs and verifiers go to ``build/model``. The models are not part of CI.
+900 s; it runs the credit-hold model with python3 under the same limit. It
+prints one line per model with the number of states (or the credit-hold
+model's worst figures), the run time and the result, and exits non-zero on any
+failed assertion or invariant, deadlock, failed liveness property, cover that
+is never reached, bound exceeded, time-out, or missing rumur. Logs and
+verifiers go to ``build/model``. The models are not part of CI.
 
-.. list-table:: Results on the project machine, four threads (runs model-1 and bench-7)
+.. list-table:: Results on the project machine, four threads (runs model-1 and bench-8)
    :header-rows: 1
 
    * - Model
@@ -34,9 +39,15 @@ rumur. Logs and verifiers go to ``build/model``. The models are not part of CI.
      - about 10 s
      - pass, all covers reached, liveness proved
    * - merge_pipeline
-     - 1,850,892
-     - about 2.5 min
+     - 3,785,960
+     - about 5.5 min, beside a detailed route on 14 threads
      - pass, all covers reached, liveness proved
+   * - credit_hold
+     - 96 cases, 240 runs
+     - about 12 s
+     - pass: waits of at most 599 link cycles (bound 610), holds of at most
+       34 (bound 34), at most 5 cycles without credit after the last beat
+       (bound 5)
 
 Both models were also run on a deliberately broken copy outside the
 repository. With the core quiet time after a core reset removed, the message
@@ -151,8 +162,12 @@ set, else zero if the tag is fresh, else the macro read data. A timeout item
 enters L1 in an empty slot for the first tag after the one last launched, in tag
 order and wrapping round, whose age has reached the limit and that has no
 timeout item in L1 to L3, and only while the done queue has room for one event
-beyond the credit reserve. No credits are returned while a timeout is pending,
-and the pipeline never stalls.
+beyond the credit reserve. Credits are returned whenever the done queue has
+room for the credits and the pipeline. The block also holds them back for a
+while after a beat takes the slot offered to a timeout event (specification,
+section Credits); a hold only removes beat sequences, so the model covers every
+such hold, and the credit-hold model below checks its timing. The pipeline
+never stalls.
 
 The model checks these properties:
 
@@ -168,10 +183,11 @@ The model checks these properties:
 
 Covers confirm that duplicates one and two cycles behind, a timeout behind a
 final beat, a final beat behind a timeout, a fresh tag over a stale row, the
-bypass of the row written at this edge, a release and credits held back by a
-full queue all occur.
+bypass of the row written at this edge, a release, credits held back by a
+full queue, and a beat in a slot in which a timeout item could have entered with
+the link layer's credits spent all occur.
 
-The model is cut down to finish within 300 s. With 3-DW requests and L0 the
+The model is cut down to finish within the time limit. With 3-DW requests and L0 the
 search passed 90 million states in 20 minutes without finishing. With 2-DW
 requests and L0 it ended at 17 million states after 223 s, before the liveness
 check, which took about 7 minutes on a version of 2 million states.
@@ -193,6 +209,37 @@ check, which took about 7 minutes on a version of 2 million states.
   message model.
 * The abstract model takes the moment of a timeout from the design. It checks
   what a timeout does, not when it is due.
+
+Credit-hold model
+-----------------
+
+The credit-hold model follows ``rbc_merge``'s offer registers
+(``timeout_valid``, the event in L0, the round-robin search from the tag after
+the last one taken, ``offer_l0`` and ``credit_hold``) and ``rbc_credit``'s owed
+count and credit register, one step per link cycle, with the done queue always
+having room. Its link layer holds the credits returned to it, uses each after a
+credit loop of 3 to 16 link cycles (the block's two cycles and 1 to 14 of its
+own), and follows one of six strategies: a beat in every offered cycle in which
+it holds a credit (the most offered slots taken for its credits), a beat
+whenever it holds a credit, a beat at random in 30%, 60% or 90% of the cycles in
+which it holds one, or no beat. Two loads are run: all 64 tags falling due at
+one tick, and every tag falling due again three epochs after each of its
+events for 20,000 cycles, at epochs of 16, 32 and 64 link cycles: 96 cases, and
+240 runs with the random strategies at four seeds each.
+
+It fails if an event waits longer than 610 link cycles from its tick to L0, if
+credits are held longer than 34 link cycles at a time, if a link layer that has
+spent its credits has none again for more than five link cycles, or if an event
+never enters. On the block's rule it measured 599, 34 and 5 (run bench-8). With
+``--rule pending`` it models the former rule, no credit while any event is due,
+and fails all 240 runs, with holds of up to 19,959 link cycles, since it holds
+credits whenever an event is due. A copy outside the repository with the hold no
+longer cleared when an event enters failed as well (hold 223 link cycles), and
+``model/run.sh`` reported it as FAIL with status 1.
+
+The model is exact only for the registers that it names. It leaves out the
+done queue's room, whose cycles the specification counts apart, the tag table
+(a tag's event simply falls due at its tick) and the beats' content.
 
 Decisions
 ---------

@@ -266,13 +266,15 @@ beat, so that it is ordered with the beats of its tag. Events enter L1 one at
 a time, at most one per three link cycles, and the event offered is that of
 the first tag with an event due after the tag of the last event taken, in tag
 order and wrapping round from 63 to 0. An event therefore waits for at most
-one event of each other tag, and enters L1 at most 226 link cycles after its
-tick (section Credits). While any event is due, no credits are returned. A
-timeout event, for an expiry or a release from quarantine, enters L1 only
-while the done queue has more than 20 free entries as the link side sees
-them, and link cycles without that room add to its wait, so while
-``clk_core`` is stopped with the queue that full, tags time out only after it
-resumes. A tag whose expiry waits stays outstanding meanwhile, and its beats
+one event of each other tag, and enters L1 at most 610 link cycles after its
+tick, or 192 while no beat takes an offered slot (section Credits). Credits
+are held back from the second cycle after a beat takes the slot offered to an
+event until an event enters L1, for at most 34 link cycles at a time (section
+Credits). A timeout event, for an expiry or a release from quarantine, enters
+L1 only while the done queue has more than 20 free entries as the link side
+sees them, and each link cycle without that room adds up to three link cycles
+to its wait, so while ``clk_core`` is stopped with the queue that full, tags
+time out only after it resumes. A tag whose expiry waits stays outstanding meanwhile, and its beats
 still merge.
 
 When a tag's expiry enters L1 it stops being outstanding and is quarantined,
@@ -282,12 +284,17 @@ and when the release enters L1 the tag leaves quarantine and a done event of
 kind timeout is pushed. The core does not compare a timeout event. It logs it
 with cause timeout and returns the tag with ``ret_error``. A timed-out tag is
 thus returned at least five epochs after its issue notice and at most six
-epochs plus 492 link cycles after its acceptance: 2 x 226 for the waits of its
-two events, and 40 for the notice (section Issue queue), the two passes
-through L0 to L3 and the return. With an epoch of 48 link cycles and all 64
-tags timing out again and again, run ``test=timeout`` returns each tag 26 or
-27 times in 10 us, the latest 458 link cycles after its request, against a
-bound of 780 (run bench-7). No stale partial of the timed-out request can
+epochs plus 1,260 link cycles after its acceptance: 2 x 610 for the waits of
+its two events, and 40 for the notice (section Issue queue), the two passes
+through L0 to L3 and the return. With an epoch of 48 link cycles, all 64 tags
+timing out again and again and no beat, run ``test=timeout`` returns each tag
+26 or 27 times in 10 us, the latest 457 link cycles after its request, against
+a bound of 712 with waits of 192 (run bench-8). With an epoch of 32 link
+cycles, tags 0 to 39 timing out again and again and every request of tags 40
+to 63 answered by one beat 13 link cycles after its acceptance, the same run
+checks every one of those requests (6,003 in 10 us) and returns 1,017
+timeouts, the latest 473 link cycles after its request, against a bound of
+1,452 (run bench-8). No stale partial of the timed-out request can
 merge into the next request on the tag, provided that the link layer
 delivers every beat within the bound given in the integration notes,
 section Link layer and generator.
@@ -933,29 +940,46 @@ returned credit. The block holds two cycles of the loop (the input register
 and the credit register), so the link layer and the abutment may take up to
 14 cycles. The bound is stated as a rule in the integration notes.
 
-While any timeout event is due, credits are withheld, so that its empty slot
-comes. An offer lasts one cycle. A taken event is in L0 in the next cycle, and
-the next offer follows a cycle later, so events enter L1 at most one per three
-link cycles. An offer that a beat takes the slot of is renewed two cycles
-later. Credits stop from the third cycle after the tick, so at most 17 beats
-can take an event's slot: one in the first cycle in which it can be offered,
-and the 16 that the credits allow after that. An event therefore enters L1 at
-most 3 + 3 x 63 + 2 x 17 = 226 link cycles after its tick: 3 for its own
-offer, 3 for each event of another tag ahead of it (63 at most, section
-Timeouts and quarantine) and 2 for each beat that takes its slot. A lone event
-enters at most 3 + 34 = 37 link cycles after its tick.
+A timeout event needs an empty slot to enter L1. An offer lasts one cycle. A
+taken event is in L0 in the next cycle, and the next offer follows a cycle
+later, so events enter L1 at most one per three link cycles. An offer whose
+slot a beat takes is renewed two cycles later. Credits are held back from the
+second cycle after a beat takes an offered slot through the cycle in which a
+taken event is in L0, or until no event is due. During the hold the link layer can
+send only the beats of the credits that it holds, at most 16, so at most 16
+more offers find their slots taken and the offer 34 cycles after the first is
+taken: credits are held for at most 34 link cycles at a time. Once the link
+layer has sent the beat of its last credit, it has a credit again in the
+fifth link cycle after that beat at the latest, while the block owes one: the
+beat takes an offered slot, the offer renewed two cycles later finds its slot
+empty, the event is in L0 a cycle later, and the hold ends in the cycle after
+that, in which the credit is returned. Both figures count only link cycles in
+which the done queue has room. Between holds, credits are returned as for any
+beat, so beats and timeout events share the slots however many tags time
+out.
 
-When n events fall due at one tick and no more fall due meanwhile, the last
-enters L1 at most 3n + 34 link cycles after the tick, and credits are held
-from the third cycle after the tick to the third after that entry: at most
-3n + 35 link cycles, 227 when all 64 tags time out at one tick (about 14 epochs
-at the shortest epoch length). While events fall due faster than one per three
-link cycles, credits stay held without a break. A tag that times out again and
-again needs two events in about five and a half epochs, so this happens when
-more than about 0.9 E tags do so, E being the epoch length in link cycles (40
-tags at an epoch below about 44 link cycles, all 64 below about 70). The link
-layer can then send only the beats of the credits that it holds, and the beats
-of other tags wait.
+An event enters L1 at most 3 + 3 x 63 + 2 x 209 = 610 link cycles after its
+tick: 3 for its own offer, 3 for each event of another tag ahead of it (63 at
+most, section Timeouts and quarantine) and 2 for each beat that takes an
+offered slot meanwhile. Those beats need credits: the link layer holds at
+most 16 at the tick, and credits are returned only in cycles without a hold,
+of which there are at most four before the first such beat and three after
+each event that enters L1 ahead of this one, so at most 16 + 4 + 3 x 63 = 209
+beats take an offered slot during the wait. While no beat takes an offered
+slot, an event enters L1 at most 3 + 3 x 63 = 192 link cycles after its tick.
+Each link cycle in which the done queue has no room for an event adds up to
+three link cycles to these waits, and such cycles are not counted in the
+34-cycle hold.
+
+A cycle model of the offers, the hold and the credit return (the credit-hold
+model of the protocol models document) runs link layers that take every
+offered slot that they can, send whenever they hold a credit, or send at
+random, with credit loops of 3 to 16 link cycles, all 64 tags falling due at
+one tick or again three epochs after each of their events (E = 16, 32 and
+64). It measured waits of at most 599 link cycles, holds of at most 34 link
+cycles and at most five link cycles from the last beat to the next credit;
+under the former rule, no credit while any event is due, it measured holds
+without a break (run bench-8).
 
 Verdict latency
 ~~~~~~~~~~~~~~~

@@ -446,8 +446,10 @@ begin
     end;
   end;
 
-  -- credit return, judged on this cycle's queue count
-  if held < CREDIT_COUNT & !any_timeout_pending()
+  -- credit return, judged on this cycle's queue count. The block also holds credits back for a
+  -- while after a beat takes a slot offered to a timeout event; that only removes beat sequences,
+  -- so the model returns credits whenever the queue has room and covers every such hold.
+  if held < CREDIT_COUNT
      & DONE_DEPTH - done_count >= CREDIT_COUNT + PIPE_DEPTH then
     held := held + 1;
   end;
@@ -618,3 +620,5 @@ cover "release event"
   stage3.valid & stage3.event = E_TIMEOUT;
 cover "credits held back by the done queue"
   DONE_DEPTH - done_count < CREDIT_COUNT + PIPE_DEPTH & held = 0;
+cover "a beat in a slot in which a timeout item could enter, with the link layer's credits spent"
+  stage1.valid & stage1.kind = K_BEAT & launch_possible() & held = 0;

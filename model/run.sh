@@ -6,8 +6,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${MODEL_BUILD:-$root/build/model}
 threads=${MODEL_THREADS:-4}
-limit=${MODEL_TIME_LIMIT:-300}
-models=${*:-tag_life merge_pipeline}
+limit=${MODEL_TIME_LIMIT:-900}
+models=${*:-tag_life merge_pipeline credit_hold}
 
 if ! command -v rumur >/dev/null 2>&1; then
     echo "model: rumur not found (Debian package rumur)" >&2
@@ -19,6 +19,24 @@ status=0
 for name in $models; do
     source=$root/model/$name.m
     log=$build/$name.log
+
+    # the credit-hold model is a cycle model in Python, judged by its exit status and its verdict line
+    if [ -f "$root/model/$name.py" ]; then
+        start=$(date +%s)
+        timeout "$limit" python3 "$root/model/$name.py" >"$log" 2>&1
+        code=$?
+        seconds=$(( $(date +%s) - start ))
+        if [ "$code" -eq 124 ]; then
+            result="TIME-OUT after ${limit} s"
+        elif [ "$code" -eq 0 ] && grep -q "^$name: PASS" "$log"; then
+            result="PASS ($(grep -m 1 "^$name (" "$log" | sed 's/^[^:]*: //'))"
+        else
+            result="FAIL ($(grep -m 1 '^FAIL\|Error\|^credit_hold: FAIL' "$log" | tr -s ' \t\n' ' '))"
+        fi
+        echo "$name: ${seconds} s, $result"
+        case $result in PASS*) ;; *) status=1 ;; esac
+        continue
+    fi
     if [ ! -f "$source" ]; then
         echo "$name: no such model" >&2
         status=1

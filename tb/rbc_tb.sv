@@ -800,6 +800,52 @@ module rbc_tb;
       check_all("core paused", 0);
     end
 
+    // With the done queue at the credit reserve (20 free entries, clk_core held), a due timeout event
+    // cannot be offered, and the beats of the link layer take no offered slot, so credits must keep
+    // coming: tag 33 is quarantined and its release falls due while unexpected beats hold the queue at
+    // the reserve, and 24 partial beats of the outstanding tag 34 (1 DW each, no done event) must all be
+    // sent within 200 link cycles, with all 16 credits back after them.
+    begin
+      int long_epoch = 256;
+      int hold_tag = 33;
+      int beat_tag = 34;
+      longint accepted_at;
+      request_t partial;
+      int left;
+      set_configuration(model.key, 32'h8000_0000 | long_epoch);
+      issue(bench.random_request(hold_tag, 8, 8), accepted_at);
+      wait_link_cycle(accepted_at + 3 * long_epoch + 40);
+      model.timed_out(hold_tag);
+      partial = bench.random_request(beat_tag, 32, 32);
+      wait_job(bench.submit(bench.job_of(partial, PLAN_NONE, 0)));
+      // the notice reaches the link side before clk_core is held
+      link_cycles(30);
+      ring_sync();
+      core_hold = 1;
+      link_cycles(8);
+      send_unexpected(44);
+      wait_link_cycle(accepted_at + 6 * long_epoch + 60);
+      for (int dw = 0; dw < 24; dw++)
+        bench.script_push(bench.make_beat(partial, dw, 1, '0), bench.link_cycle + 2, 0);
+      link_cycles(200);
+      left = bench.script.size();
+      if (left != 0)
+        bench.fail($sformatf("credits at the reserve: %0d of 24 partial beats still wait for a credit after 200 link cycles", left));
+      link_cycles(20);
+      if (bench.credits != 16)
+        bench.fail($sformatf("credits at the reserve: the link layer holds %0d credits after the partial beats, 16 expected",
+                             bench.credits));
+      $display("timeout: %0d of 24 partial beats sent with the done queue at the credit reserve and an event due, %0d credits held",
+               24 - left, bench.credits);
+      model.allow_timeout(beat_tag);
+      bench.timeout_extra = 1000.0;
+      core_hold = 0;
+      drain(20000.0, "credits at the reserve");
+      bench.timeout_extra = 0.0;
+      set_configuration(model.key, 32'h8000_0000 | epoch);
+      check_all("credits at the reserve", 0);
+    end
+
     // with the enable bit clear nothing ages
     set_configuration(model.key, epoch);
     begin
