@@ -1282,7 +1282,10 @@ clocks that depends on the run.
        final beat one and two cycles apart
    * - ``test=timeout``
      - timeouts, quarantine with a stale partial discarded, timeout under
-       load with credits withheld
+       load with credits withheld, credits at the done queue's reserve with an
+       event due, a final beat in its own tag's offered slot, every tag timing
+       out, tags 0 to 39 timing out while tags 40 to 63 are answered, and a
+       link outage at an epoch of 16
    * - ``test=log``
      - failure log filling, LOG_DROPPED, draining over the ring, every
        register, back-to-back ring requests, unmapped addresses, frames for

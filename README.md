@@ -28,7 +28,7 @@ fill) with the cells coloured by unit and the spares in yellow; the congestion m
 | 1.0.1 | 0aa56cc | release-8 | the testbench's `test=reset_all,seed=3` run ends with a capture-mode case, so that the design's own bench meets the release bars, and `[[inserted]]` holds `scan_en` alone; RTL, constraints, flow and layout as in 1.0 |
 | 1.1 | 551ddcd (stages built at 613c2fd) | release-11, release-11b | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the second ECO step timed one corner at a time as sign-off is, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
 | 1.2 | 02654cd (stages built at b7a2fcf) | release-12, release-12b | a new placement: the bank interface channel held under 60% by a partial blockage in global placement (66.3% before, run fp-1), with 59 spare clusters placed anew; the SDC views written per mode and corner after the final SPEF, the Liberty views with the SPEF read first; RTL, floorplan and outline as in 1.1 |
-| 1.3 | d1d2c84 (stages built at 0952b33) | release-13, release-13b | timeout events in round robin (`rbc_merge`), so that a timed-out tag is returned at most six epochs plus 492 link cycles after its acceptance, with `test=timeout` ending on the case of every tag timing out (run bench-7); a new layout in the frozen outline, with a second hold repair after the global-route stage's incremental route; constraints as in 1.2 |
+| 1.3 | d1d2c84 (stages built at 0952b33) | release-13, release-13b | timeout events in round robin (`rbc_merge`), so that every timed-out tag is returned within a bound, with `test=timeout` ending on the case of every tag timing out (run bench-7); a new layout in the frozen outline, with a second hold repair after the global-route stage's incremental route; constraints as in 1.2 |
 
 Release 1.1.1, a metal-only fix of release 1.1's layout, was not released, and it does not apply to the
 new layouts of releases 1.2 and 1.3. Its patch and scripts stay in `eco/`, outside make and CI (section
@@ -63,7 +63,8 @@ SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherw
 | capture masks | every bit that the pulse order changes is masked | 637 bits differ between the three orders over 256 loads, all on the list of 1,937 | release-13, d1d2c84 |
 | beat rate | one beat per link cycle | 100% | release-13, d1d2c84 |
 | verdict latency | within 20 core cycles | 16.06 | release-13, d1d2c84 |
-| timeout return | every timed-out tag returned within a bound, at every epoch length from 16 and any number of tags timing out (issue 27) | at most six epochs plus 492 link cycles after acceptance, derived in the specification's sections Timeouts and quarantine and Credits; with all 64 tags timing out again and again at an epoch of 48, 26 or 27 returns per tag in 10 us, the latest 458 link cycles after its request (bound 780) | bench-7, ee867d8 |
+| timeout return | every timed-out tag returned within a bound, at every epoch length from 16 and any number of tags timing out | at most six epochs plus 1,260 link cycles after acceptance, derived in the specification's sections Timeouts and quarantine and Credits; with all 64 tags timing out again and again at an epoch of 48 and no beat, 26 or 27 returns per tag in 10 us, the latest 469 link cycles after its request (bound 712); with tags 0 to 39 timing out at an epoch of 32 and tags 40 to 63 answered, the latest 470 (bound 1,452) | bench-8, d45902a |
+| credit hold | a link layer that keeps the integration notes' rules delivers each beat in time and its request is checked, at every epoch length from 16 and any number of tags timing out, and the port recovers after an outage by itself | credits held at most 34 link cycles at a time, and a credit again at most five cycles after the link layer's last beat (specification, section Credits; the credit-hold model measured 34 and 5); tags 0 to 39 timing out at an epoch of 32: every request of tags 40 to 63 checked (6,002 in 10 us); after a 2 us outage at an epoch of 16: 5,786 checked in the next 10 us (at least 2,256 required) | bench-8, d45902a |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-13, d1d2c84; release-13b |
 | mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all (28 of 30) and 90.0% of control (18 of 20) by the design's own bench alone, at the release bars | release-13b, d1d2c84 |
 | spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,178 cells in 62 clusters, 138.3 um2 (1.63%), every register within 19.7 um (reach 20 um) | release-13, d1d2c84 |
@@ -75,15 +76,20 @@ SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherw
 
 Closed, each shown by release-13 and release-13b unless another run is named:
 
-* Timeouts (issue 27): the timeout events are searched in round robin, from the tag after the one last
-  taken, so an event waits for at most one event of each other tag, at most 226 link cycles after its tick,
-  and a timed-out tag is returned at most six epochs plus 492 link cycles after its acceptance
-  (specification, sections Timeouts and quarantine and Credits; interface specification, section Key and
-  timeout). `test=timeout` ends with every tag timing out again and again at an epoch of 48 link cycles and
-  fails on the old selection (tags 55 to 63 returned once in 10 us); the pipeline model searches the same
-  way (run bench-7).
+* Credits and timeouts: credits are held back only from the second cycle after a beat takes the slot
+  offered to a timeout event until an event enters L1, at most 34 link cycles at a time, so beats and
+  timeout events share the slots however many tags time out; the timeout events are searched in round
+  robin, so an event waits for at most one event of each other tag and enters L1 at most 610 link cycles
+  after its tick, and a timed-out tag is returned at most six epochs plus 1,260 link cycles after its
+  acceptance (specification, sections Timeouts and quarantine and Credits; interface specification,
+  section Credits and section Key and timeout). `test=timeout` has the cases of every tag timing out (no
+  beat), of tags 0 to 39 timing out while every request of tags 40 to 63 must be checked, of a 2 us outage
+  at an epoch of 16, of a final beat in its own tag's offered slot, and of the done queue at the credit
+  reserve; the former credit rule fails two of them, and each of four mutants of the new hold fails one
+  (run bench-8). The credit-hold model checks the bounds cycle by cycle, and the pipeline model returns
+  credits whenever the done queue has room, which covers every hold (`make model`, run bench-8).
 * The documents give the requests around a `clk_link` stop (23 link cycles after the restart, counted while
-  the clock runs) and the interface's timeout tick while `clk_core` is stopped (issue 28).
+  the clock runs) and the interface's timeout tick while `clk_core` is stopped.
 * The outline is frozen: the floorplan keeps release 1.0's core width, so the round robin's cells raise the
   utilization (57.2% after global placement) and not the die, and the die_area_um2 goal is met (20,103
   um2). The lock is compared in release-13, whose clone lies beside the project's folder.
@@ -129,10 +135,6 @@ Open:
   Mutant 100 survives every bench, and mutant 93 survives in sign-off's run (the project's own proof shows
   it equivalent at the checker's ports, which sign-off does not count); 18 of 20 control mutants are caught
   (`signoff/pending`, mutant_survivors).
-* While timeout events fall due faster than one per three link cycles (more than about 0.9 E tags timing
-  out again and again, E the epoch length in link cycles), credits stay held without a break and the link
-  layer can send only the beats of the credits that it holds (specification, section Credits). The bench
-  case of every tag timing out sends no beat, so it does not measure the credit hold.
 * The east region ends at 62.3% on the final layout before fill: the 60% limit holds after global
   placement, where the check reads it, and the clock trees, spares and repairs add 4.6 points of
   utilization after that stage.
@@ -181,7 +183,7 @@ that checkout.
 The project needs the `signoff` command installed on the machine: it is the project's sign-off, and only
 `SIGNOFF PASS` from it means signed off. The flow needs OpenROAD, Yosys (with read_slang), KLayout and its
 Python module (GDS and pictures), Verilator and Icarus Verilog (testbench and own simulations), sby with
-yosys-smtbmc and Z3 (the mutant proof), and rumur (`make model`, Debian package `rumur`). The ASAP7 platform
+yosys-smtbmc and Z3 (the mutant proof), and rumur and Python 3 (`make model`, Debian package `rumur`). The ASAP7 platform
 is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
@@ -196,7 +198,7 @@ make views                                               # every hand-off item a
 make pictures                                            # final layout by unit and congestion at global route
 make signoff                                             # the whole flow to GDS, the views, the whole sign-off and the project's own scripts
 make ci-flow                                             # flow checks and the floorplan check (pin order included) on the globally placed design
-make model                                               # both protocol models (outside CI)
+make model                                               # the three protocol models (outside CI)
 scripts/scan_shift.sh                                    # scan shift simulation through every chain
 scripts/occ_pulse.sh                                     # controller simulation over every trigger phase, RTL and final netlist
 scripts/four_state.sh                                    # four-state simulation of the control outputs after reset
