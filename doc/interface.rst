@@ -241,19 +241,19 @@ specification, sections Data layout and Tag life cycle.
 Credits
 ~~~~~~~
 
-The block owns 16 credits. After the link reset ends, ``cpl_credit`` is
-high for 16 consecutive cycles, starting no later than the fourth rising
-edge of ``clk_link`` after ``rst_link_n`` rises. After that, the block owes
-one credit for each beat that it samples and returns owed credits one per
-cycle, the first of them at the edge after the beat is sampled. A credit is
-held back while the done queue has fewer than 20 free entries, and from the
+The block owns 16 credits. After the link reset ends, ``cpl_credit`` is high
+for 16 consecutive cycles, starting no later than the fourth rising edge of
+``clk_link`` after ``rst_link_n`` rises. After that, the block owes one
+credit for each beat that it samples and returns owed credits one per cycle,
+the first of them at the edge after the beat is sampled. A credit is held
+back while the done queue has fewer than 20 free entries, and from the
 second cycle after a beat that takes a cycle which the block had offered to
-a timeout event until an event enters, for at most 34 link cycles at a time; once
-the link layer has sent the beat of its last credit, ``cpl_credit`` is high
-again at the latest in the fifth cycle after that beat, while the done queue
-has room (specification, section Credits). The credits returned
-since the end of the link reset never exceed the beats sampled since then
-by more than 16.
+a timeout event until an event enters, for at most 34 link cycles at a time;
+once the link layer has sent the beat of its last credit, ``cpl_credit`` is
+high again at the latest in the fifth cycle after that beat, while the done
+queue has room (specification, section Credits). The credits returned since
+the end of the link reset never exceed the beats sampled since then by more
+than 16.
 
 Request and return ports
 ------------------------
@@ -523,13 +523,14 @@ An epoch length below 16 acts as 16. A tag times out at the third epoch tick
 after its issue notice and is returned with ``ret_error`` at the third tick
 after that, each up to 610 link cycles later while other tags' timeout
 events go first and beats take the cycles offered to them (at most six
-epochs plus 1,260 link cycles after its acceptance), except that while ``clk_core`` is stopped with 20 or fewer free
-entries in the done queue both wait until it resumes (specification, section
-Timeouts and quarantine). With the enable bit clear no tag ages, and a
-quarantined tag stays quarantined until the bit is set again. A new TIMEOUT
-value reaches the link side within a few link cycles of the write. The epoch
-in progress at that moment keeps its old length, later epochs take the new
-one, and ages already counted are kept.
+epochs plus 1,260 link cycles after its acceptance), except that while
+``clk_core`` is stopped with 20 or fewer free entries in the done queue both
+wait until it resumes (specification, section Timeouts and quarantine). With
+the enable bit clear no tag ages, and a quarantined tag stays quarantined
+until the bit is set again. A new TIMEOUT value reaches the link side within
+a few link cycles of the write. The epoch in progress at that moment keeps
+its old length, later epochs take the new one, and ages already counted are
+kept.
 
 While no beats arrive and no other timeout event is due, a tag that leaves
 quarantine is returned a fixed number of cycles after the epoch tick that

@@ -945,18 +945,17 @@ taken event is in L0 in the next cycle, and the next offer follows a cycle
 later, so events enter L1 at most one per three link cycles. An offer whose
 slot a beat takes is renewed two cycles later. Credits are held back from the
 second cycle after a beat takes an offered slot through the cycle in which a
-taken event is in L0, or until no event is due. During the hold the link layer can
-send only the beats of the credits that it holds, at most 16, so at most 16
-more offers find their slots taken and the offer 34 cycles after the first is
-taken: credits are held for at most 34 link cycles at a time. Once the link
-layer has sent the beat of its last credit, it has a credit again in the
-fifth link cycle after that beat at the latest, while the block owes one: the
-beat takes an offered slot, the offer renewed two cycles later finds its slot
+taken event is in L0, or until no event is due. During the hold the link layer
+can send only the beats of the credits that it holds, at most 16, so at most
+16 more offers find their slots taken and the offer 34 cycles after the first
+is taken: credits are held for at most 34 link cycles at a time. Once the link
+layer has sent the beat of its last credit, it has a credit again in the fifth
+link cycle after that beat at the latest, while the block owes one: the beat
+takes an offered slot, the offer renewed two cycles later finds its slot
 empty, the event is in L0 a cycle later, and the hold ends in the cycle after
 that, in which the credit is returned. Both figures count only link cycles in
 which the done queue has room. Between holds, credits are returned as for any
-beat, so beats and timeout events share the slots however many tags time
-out.
+beat, so beats and timeout events share the slots however many tags time out.
 
 An event enters L1 at most 3 + 3 x 63 + 2 x 209 = 610 link cycles after its
 tick: 3 for its own offer, 3 for each event of another tag ahead of it (63 at
