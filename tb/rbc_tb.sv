@@ -768,6 +768,75 @@ module rbc_tb;
       check_all("short epoch", 0);
     end
 
+    // A tag that is neither outstanding nor quarantined has no timeout event, however long its age has
+    // stood at its limit. In each of 64 rounds, at an epoch of 64 link cycles, tag k + 2 (mod 64) is
+    // requested and times out alone; four epochs later tag k is requested and completed at once, and tag
+    // k + 1 is requested on the next core edge and times out. Each round starts just after the return of
+    // the round before, so the notices of tags k and k + 1 lie in one epoch, and the release of tag k + 2
+    // is the last event before the expiry of tag k + 1. An event for the idle tag k would then fall due at
+    // the ticks of both events of tag k + 1 and go first at each, moving its return by three link cycles.
+    // Every timeout return must lie a whole number of epochs from the first one, within a core cycle for
+    // the crossing.
+    begin
+      int idle_epoch = 64;
+      real grid;
+      real reference = 0.0;
+      real worst = 0.0;
+      bit have_reference = 0;
+      grid = idle_epoch * bench.link_period;
+      set_configuration(model.key, 32'h8000_0000 | idle_epoch);
+      for (int k = 0; k < 64; k++) begin
+        int lone = (k + 2) % 64;
+        int x = (k + 1) % 64;
+        int order [2] = '{lone, x};
+        request_t done_request = bench.random_request(k, 8, 8);
+        longint accepted_lone;
+        longint accepted_k;
+        longint accepted_x;
+        issue(bench.random_request(lone, 8, 8), accepted_lone);
+        fork
+          begin
+            automatic int quarantined_tag = lone;
+            automatic longint accepted_at = accepted_lone;
+            wait_link_cycle(accepted_at + 3 * idle_epoch + 16);
+            model.timed_out(quarantined_tag);
+          end
+        join_none
+        wait_link_cycle(accepted_lone + 4 * idle_epoch);
+        issue(done_request, accepted_k);
+        bench.script_push(bench.make_beat(done_request, 0, 8, '0), accepted_k + 13, 0);
+        issue(bench.random_request(x, 8, 8), accepted_x);
+        fork
+          begin
+            automatic int quarantined_tag = x;
+            automatic longint accepted_at = accepted_x;
+            wait_link_cycle(accepted_at + 3 * idle_epoch + 16);
+            model.timed_out(quarantined_tag);
+          end
+        join_none
+        wait_returned(lone);
+        wait_returned(k);
+        wait_returned(x);
+        foreach (order[i]) begin
+          real offset;
+          if (!have_reference) begin
+            reference = bench.return_time[order[i]];
+            have_reference = 1;
+          end
+          offset = bench.return_time[order[i]] - reference;
+          offset = offset - grid * $floor(offset / grid + 0.5);
+          if (offset < 0.0) offset = -offset;
+          if (offset > worst) worst = offset;
+          if (offset > bench.core_period + 0.5)
+            bench.fail($sformatf("idle tags: tag %0d returned %0.3f ns off the epoch grid of the first return, beside idle tag %0d",
+                                 order[i], offset, k));
+        end
+      end
+      $display("timeout: with each tag idle beside the timeouts of others, returns lie within %0.3f ns of the epoch grid", worst);
+      set_configuration(model.key, 32'h8000_0000 | epoch);
+      check_all("idle tags", 0);
+    end
+
     // The core clock stops with the done queue empty. Unexpected beats fill the queue to 17 free
     // entries, three below the credit reserve, and every credit comes back because no beat had
     // reached the queue when its credit was due. The releases of the quarantined tags then wait
