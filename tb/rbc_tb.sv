@@ -653,6 +653,7 @@ module rbc_tb;
   task automatic run_timeout();
     longint accepted;
     int epoch = 64;
+    int short_epochs [2] = '{18, 5};
     set_configuration(random_key(), 32'h8000_0000 | epoch);
 
     // no beats at all, then a stale partial in quarantine
@@ -732,13 +733,15 @@ module rbc_tb;
     check_all("timeouts under load", 1);
 
     // Timed-out tags of an idle port are returned at epoch ticks, so their returns lie whole
-    // epochs apart. An epoch of 18 cycles is told apart from 16 within a few epochs.
-    begin
-      int short_epoch = 18;
+    // epochs apart. An epoch of 18 cycles is told apart from 16 within a few epochs, and an epoch
+    // length of 5 acts as 16.
+    foreach (short_epochs[n]) begin
+      int written = short_epochs[n];
+      int short_epoch = written < 16 ? 16 : written;
       int first_tag = 40;
       longint start;
       real worst = 0.0;
-      set_configuration(model.key, 32'h8000_0000 | short_epoch);
+      set_configuration(model.key, 32'h8000_0000 | written);
       start = bench.link_cycle + 4;
       for (int i = 0; i < 6; i++) begin
         wait_link_cycle(start + 4 * short_epoch * i);
@@ -747,7 +750,8 @@ module rbc_tb;
           begin
             automatic int quarantined_tag = first_tag + i;
             automatic longint accepted_at = accepted;
-            wait_link_cycle(accepted_at + 3 * short_epoch + 16);
+            automatic int epoch_at = short_epoch;
+            wait_link_cycle(accepted_at + 3 * epoch_at + 16);
             model.timed_out(quarantined_tag);
           end
         join_none
@@ -763,7 +767,8 @@ module rbc_tb;
           bench.fail($sformatf("timed-out tag %0d returned %0.3f ns after the one before, not three to five epochs of %0d cycles",
                                first_tag + i, spacing, short_epoch));
       end
-      $display("timeout: returns with a %0d-cycle epoch lie within %0.3f ns of whole epochs apart", short_epoch, worst);
+      $display("timeout: returns with TIMEOUT's epoch length at %0d lie within %0.3f ns of whole epochs of %0d cycles apart",
+               written, worst, short_epoch);
       set_configuration(model.key, 32'h8000_0000 | epoch);
       check_all("short epoch", 0);
     end
