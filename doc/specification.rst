@@ -674,11 +674,12 @@ set in the middle of the range of 1% to 2% of the standard cell area
      - 1
      - 0.82%
 
-On release 1.3's global placement the reach of 20 um gives 62 clusters (19
-link, 42 core and 1 ring, 1,178 cells, 138.3 um2, 1.63% of the standard cell
-area), 8 in the west strip, 9 in the bank interface channel, 25 in the east
-region and 20 in the south band (run release-13). The spares raise the
-utilization after global placement from 57.2% to 57.9%. The flow stage
+On release 1.4's global placement the reach of 20 um gives 58 clusters (19
+link, 38 core and 1 ring, 1,102 cells, 129.4 um2, 1.52% of the standard cell
+area), 11 in the west strip, 7 in the bank interface channel, 24 in the east
+region, 15 in the south band and the ring's cluster outside the four regions
+(run release-14). The spares raise the utilization after global placement
+from 57.2% to 57.9%. The flow stage
 ``4_2_spares`` inserts them and fails if a region gets no cluster. The
 hand-off list ``rbc_spares.txt`` gives each spare's instance, cell, domain,
 region and location on the final layout, and the views step fails if a
@@ -1095,7 +1096,7 @@ fixed from the synthesized area at the freeze (core 111.02 x 178.20 um, die
      - east of the west strip, 25.6 um tall
      - 2,150 um2
 
-Release 1.3 measures as follows (run release-13), each region's standard
+Release 1.4 measures as follows (run release-14), each region's standard
 cells and taps over its free rows. The limit of 60% holds after global
 placement, where the check reads it. The clock trees, the spares and the
 repairs add 4.6 points of utilization after it, so the east region ends above
@@ -1111,20 +1112,20 @@ repairs add 4.6 points of utilization after it, so the east region ends above
      - East region
      - South band
    * - after global placement (57.2% utilization)
-     - 47.6%
-     - 51.6%
+     - 47.7%
+     - 51.5%
      - 55.9%
      - 48.4%
-   * - after placement, spares included (58.2%)
-     - 49.6%
-     - 55.8%
-     - 56.7%
+   * - after placement, spares included (58.1%)
+     - 49.9%
+     - 55.9%
+     - 56.6%
      - 49.7%
    * - final layout before fill (61.8%)
-     - 53.7%
-     - 58.1%
-     - 62.3%
-     - 52.4%
+     - 54.3%
+     - 58.2%
+     - 62.1%
+     - 52.5%
 
 Scan chain split
 ~~~~~~~~~~~~~~~~
@@ -1281,7 +1282,8 @@ clocks that depends on the run.
        final beat one and two cycles apart
    * - ``test=timeout``
      - timeouts, quarantine with a stale partial discarded, timeout under
-       load with credits withheld, credits at the done queue's reserve with an
+       load with credits withheld, epoch lengths of 18 and 5, idle tags
+       beside timeouts, credits at the done queue's reserve with an
        event due, a final beat in its own tag's offered slot, every tag timing
        out, tags 0 to 39 timing out while tags 40 to 63 are answered, and a
        link outage at an epoch of 16

@@ -41,6 +41,26 @@ Bench
 The case of every tag timing out with no beat now holds each event wait to
 192 link cycles (bound 712 in all, 780 before).
 
+Sign-off's ``--release`` on release-14's build at d9a9195 (run release-14b)
+drew mutant 26, ``outstanding[17]`` stuck at 1 in ``rbc_merge``'s
+``expired`` term, which gives the idle tag 17 a timeout event every three
+epochs, and the design's own bench missed it (27 of 30 caught). Two more
+cases were added after that run:
+
+* idle tags: 64 rounds at an epoch of 64; tag k + 2 times out alone, four
+  epochs later tag k is requested and completed at once and tag k + 1 is
+  requested on the next core edge and times out, so that the release of
+  tag k + 2 is the last event before tag k + 1's expiry and an event of the
+  idle tag k would go first at both of tag k + 1's ticks, moving its return
+  by three link cycles; every timeout return must lie on the epoch grid of
+  the first within a core cycle (0.541 ns measured). Built outside the
+  repository with the stuck bit at tags 0, 17, 31, 62 and 63, the mutant
+  fails ``test=timeout`` each time (tag 31 in an earlier case);
+* the short-epoch case also writes an epoch length of 5 and expects returns
+  on a grid of 16 link cycles (0.012 ns measured). The ring already holds
+  the link copy to 16 at least, so the same rule in ``rbc_merge`` cannot be
+  reached and its branch stays the one branch not covered.
+
 ``signoff run signoff/rbc.toml --only bench``, each with a build folder of
 its own, the new bench on the RTL of 19d6908 (release 1.3):
 

@@ -926,3 +926,30 @@ figure.
      - 57.2
      - CI on a fresh clone of release 1.3 with an empty HOME: passed in
        702 s, in the frozen outline
+   * - bench-8
+     - 1b77e78, d45902a
+     - RTL bench, protocol models
+     -
+     -
+     -
+     -
+     -
+     -
+     - credits held only after a beat takes an offered timeout slot: the
+       new ``test=timeout`` cases fail on release 1.3's RTL (credit storm,
+       credits at the reserve) and pass on the new one (6,002 checked in
+       the credit storm); four mutants of the hold each fail; the
+       credit-hold model passes (wait 599 of 610, hold 34 of 34) and fails
+       the former rule (record: bench-8)
+   * - release-14
+     - 1b77e78, d9a9195
+     - sign-off
+     - +18.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 61.8
+     - Release 1.4 from a clean checkout: make signoff passed at 1b77e78
+       (SIGNOFF PASS, 29 checks, no new record needed) and again at
+       d9a9195 with no stage redone (record: release-14)
