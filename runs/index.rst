@@ -953,3 +953,27 @@ figure.
      - Release 1.4 from a clean checkout: make signoff passed at 1b77e78
        (SIGNOFF PASS, 29 checks, no new record needed) and again at
        d9a9195 with no stage redone (record: release-14)
+   * - release-14b
+     - d9a9195
+     - sign-off, release bars
+     - +18.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 61.8
+     - ``--release`` on release-14's build: SIGNOFF PASS, 29 checks,
+       mutants 90.0% and 90.0% by the design's own bench, with mutant 26
+       (an idle tag's timeout event) surviving (record: release-14)
+   * - release-14c
+     - f298424
+     - sign-off, release bars
+     - +18.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 61.8
+     - ``--release`` on release-14's build with the idle-tags case:
+       SIGNOFF PASS, 29 checks, mutants 93.3% and 90.0% by the design's
+       own bench (record: release-14)

@@ -142,3 +142,67 @@ simulation found 605 bits that differ between the three pulse orders over
 256 loads, all on the list of 1,937 (``capture_masks: PASS``). Insertion at
 the late arrival was 243.6 ps (link) and 274.2 ps (core) in func and
 capture, 292.5 and 306.9 ps in shift, and skew 32.0 and 44.7 ps.
+
+``--release``
+-------------
+
+``signoff run signoff/rbc.toml --release`` in the clone at d9a9195 on this
+build, after its ``make signoff`` (run release-14b):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 459 s
+           note: survivor 3 (all): rtl/rbc_stats.sv:62: bit 22 of 'counter[k]' stuck at 0 in '{32{selected[k]}} & counter[k]', in the logic of u_stats.read_word (Yosys's $and, pin B, bit 22 of 32)
+           note: survivor 18 (all): rtl/rbc_clock_gate.sv:8: u_checker.g_pattern[0].u_pattern.clk inverted at pin CLK of u_fail_log.g_entry[0].u_low_gate.u_icg
+           note: survivor 26 (all): rtl/rbc_merge.sv:309: u_merge.outstanding[17] stuck at 1 in 'outstanding[tag] | quarantined[tag]', in the logic of u_merge.expired
+           note: survivor 93 (control): rtl/rbc_checker.sv:131: u_checker.c2_long inverted in 'if (advance) begin', in the logic of u_checker.c2_long
+           note: survivor 100 (control): rtl/rbc_ring.sv:227: u_ring.core_rst_previous inverted
+   SIGNOFF PASS rbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The design's own bench caught 27 of 30 mutants (90.0%, bar 85%) and 18 of
+20 control mutants (90.0%); sign-off proved one more equivalent (mutant 7,
+a stuck bit of the issue queue's read data). Mutant 26 is new: it gives the idle tag 17 a timeout
+event every three epochs, and no case of the bench watched for events of an
+idle tag. Commit 28a409d adds the idle-tags case to ``test=timeout``, which
+catches it (run bench-8), and f629ebb widens the short-epoch case to an
+epoch length of 5. ``signoff run signoff/rbc.toml --release`` in the clone
+brought to f298424, on the same build (run release-14c):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 81 s
+   PASS  mutants      2 of 2 items passed, 486 s
+           note: survivor 3 (all): rtl/rbc_stats.sv:62: bit 22 of 'counter[k]' stuck at 0 in '{32{selected[k]}} & counter[k]', in the logic of u_stats.read_word (Yosys's $and, pin B, bit 22 of 32)
+           note: survivor 18 (all): rtl/rbc_clock_gate.sv:8: u_checker.g_pattern[0].u_pattern.clk inverted at pin CLK of u_fail_log.g_entry[0].u_low_gate.u_icg
+           note: survivor 93 (control): rtl/rbc_checker.sv:131: u_checker.c2_long inverted in 'if (advance) begin', in the logic of u_checker.c2_long
+           note: survivor 100 (control): rtl/rbc_ring.sv:227: u_ring.core_rst_previous inverted
+   SIGNOFF PASS rbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At the release bars the design's own bench catches 28 of 30 mutants (93.3%)
+and 18 of 20 control mutants (90.0%), with survivors 3, 18, 93 and 100 as in
+release 1.3; lines 100% (634 of 634) and branches 99.6% (222 of 223, the
+one left ``rbc_merge``'s hold of the epoch length at 16, which the ring's
+own hold makes unreachable). The commits after d9a9195 change the testbench,
+the documents and the records, none of them an input of a flow stage or of
+the project's own scripts, so ``make signoff`` was not run again at
+f298424.
+
+Negative checks
+---------------
+
+``scripts/negative_checks.sh`` in the clone on this build, after the
+sign-off runs, caught all 13 faults (none missed), for example:
+
+.. code-block:: text
+
+   region_full: caught: FAIL region channel is 65.0% full
+   capture_drop: caught: capture_masks: FAIL (1 of 177 differing bits not on the list)
+   sdc_no_reference: caught: sdc: FAIL .../sdc/no_reference.sdc: no port delay has a reference pin
+   sdc_mixed_reference: caught: sdc: FAIL .../sdc/mixed_reference.sdc: some port delays on scan_clk have a reference pin and some have none
+   negative_checks: PASS
+
+Each of the nine hand-off SDC files names the same set of port reference
+pins as sign-off's ``timing/MODE/CORNER/effective.sdc`` of its mode and
+corner (compared by pin set, file by file, on the run at d9a9195). No ECO was
+made on release 1.3's database, and release 1.1.1's metal fix was not run,
+as it does not apply to this layout.

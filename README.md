@@ -9,18 +9,21 @@ placed cells, closed in three modes (func, shift, capture).
 
 ![final layout by unit, spare cells in yellow, run release-14](runs/release-14.png)
 
-**Release 1.4 (commit d9a9195, stages built at 1b77e78, runs release-14 and release-14b) is the signed-off
-release.** Its RTL holds credits back only after a beat takes the slot offered to a timeout event, until an
-event enters, so that beats and timeout events share the completion port however many tags time out and the
-port recovers by itself after an outage (specification, section Credits). `make signoff` from a clean
-checkout beside the project's folder, with `build/` empty, built every stage and ended `make signoff: PASS`
-with **SIGNOFF PASS** at rbc (29 checks passed, the lock compared, the die_area_um2 goal met) at 1b77e78;
-at d9a9195, which adds the new bench cases, the credit-hold model and the documents, `make signoff` on the
-same build redid no stage and passed again with every project script passing (run release-14).
-`signoff run signoff/rbc.toml --release` on that build passed the release bars (run release-14b), and CI
-passed on a fresh clone with an empty HOME (run ci-16). The picture shows the final layout (stage
-`6_final`, no fill) with the cells coloured by unit and the spares in yellow; the congestion map at global
-routing is `runs/release-14-congestion.png`.
+**Release 1.4 (commit f298424, stages built at 1b77e78, runs release-14, release-14b and release-14c) is the
+signed-off release.** Its RTL holds credits back only after a beat takes the slot offered to a timeout event,
+until an event enters, so that beats and timeout events share the completion port however many tags time
+out and the port recovers by itself after an outage (specification, section Credits). `make signoff` from
+a clean checkout beside the project's folder, with `build/` empty, built every stage and ended `make
+signoff: PASS` with **SIGNOFF PASS** at rbc (29 checks passed, the lock compared, the die_area_um2 goal met)
+at 1b77e78; at d9a9195, which adds bench cases, the credit-hold model and the documents, `make signoff` on
+the same build redid no stage and passed again with every project script passing (run release-14).
+`signoff run signoff/rbc.toml --release` on that build passed at d9a9195 with a new surviving mutant
+(run release-14b); f298424 adds the bench case that catches it, and `--release` there passed the release
+bars with 93.3% and 90.0% (run release-14c). The commits after d9a9195 change the testbench, documents and
+records only, so the project's own scripts were not run again. CI passed on a fresh clone of f298424 with
+an empty HOME (run ci-16). The picture shows the final layout (stage `6_final`, no fill) with the cells
+coloured by unit and the spares in yellow; the congestion map at global routing is
+`runs/release-14-congestion.png`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -29,7 +32,7 @@ routing is `runs/release-14-congestion.png`.
 | 1.1 | 551ddcd (stages built at 613c2fd) | release-11, release-11b | spare cells (63 clusters, 1,197 cells, 1.67% of the cell area), the ECO route's stop mended so that each step routes only the nets that it changed, the second ECO step timed one corner at a time as sign-off is, the spare list and a per-layer GDS digest as hand-off items; RTL and outline as in 1.0 |
 | 1.2 | 02654cd (stages built at b7a2fcf) | release-12, release-12b | a new placement: the bank interface channel held under 60% by a partial blockage in global placement (66.3% before, run fp-1), with 59 spare clusters placed anew; the SDC views written per mode and corner after the final SPEF, the Liberty views with the SPEF read first; RTL, floorplan and outline as in 1.1 |
 | 1.3 | d1d2c84 (stages built at 0952b33) | release-13, release-13b | timeout events in round robin (`rbc_merge`), so that every timed-out tag is returned within a bound, with `test=timeout` ending on the case of every tag timing out (run bench-7); a new layout in the frozen outline, with a second hold repair after the global-route stage's incremental route; constraints as in 1.2 |
-| 1.4 | d9a9195 (stages built at 1b77e78) | release-14, release-14b | credits held only from a beat in an offered timeout slot until an event enters (`rbc_merge`, `rbc_credit`), with five new `test=timeout` cases and the credit-hold model (run bench-8); a new layout in the frozen outline; floorplan, constraints and flow as in 1.3 |
+| 1.4 | f298424 (stages built at 1b77e78) | release-14, release-14b, release-14c | credits held only from a beat in an offered timeout slot until an event enters (`rbc_merge`, `rbc_credit`), with seven new or widened `test=timeout` cases and the credit-hold model (run bench-8); a new layout in the frozen outline; floorplan, constraints and flow as in 1.3 |
 
 Release 1.1.1, a metal-only fix of release 1.1's layout, was not released, and it does not apply to the
 new layouts of releases 1.2, 1.3 and 1.4. Its patch and scripts stay in `eco/`, outside make and CI (section
@@ -66,8 +69,8 @@ SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherw
 | verdict latency | within 20 core cycles | 16.06 | release-14, d9a9195 |
 | timeout return | every timed-out tag returned within a bound, at every epoch length from 16 and any number of tags timing out | at most six epochs plus 1,260 link cycles after acceptance, derived in the specification's sections Timeouts and quarantine and Credits; with all 64 tags timing out again and again at an epoch of 48 and no beat, 26 or 27 returns per tag in 10 us, the latest 469 link cycles after its request (bound 712); with tags 0 to 39 timing out at an epoch of 32 and tags 40 to 63 answered, the latest 470 (bound 1,452) | bench-8, d45902a |
 | credit hold | a link layer that keeps the integration notes' rules delivers each beat in time and its request is checked, at every epoch length from 16 and any number of tags timing out, and the port recovers after an outage by itself | credits held at most 34 link cycles at a time, and a credit again at most five cycles after the link layer's last beat (specification, section Credits; the credit-hold model measured 34 and 5); tags 0 to 39 timing out at an epoch of 32: every request of tags 40 to 63 checked (6,002 in 10 us); after a 2 us outage at an epoch of 16: 5,786 checked in the next 10 us (at least 2,256 required) | bench-8, d45902a |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, by the design's own bench alone too | release-13, d1d2c84; release-13b |
-| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all (28 of 30) and 90.0% of control (18 of 20) by the design's own bench alone, at the release bars | release-13b, d1d2c84 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (222 of 223; the one left is `rbc_merge`'s hold of the epoch length at 16, which the ring's own hold makes unreachable), by the design's own bench alone too | release-14c, f298424 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control; at a release 85% and 70% by the design's own bench | 93.3% of all (28 of 30) and 90.0% of control (18 of 20) by the design's own bench alone, at the release bars; 90.0% of all at d9a9195, before the case that catches mutant 26 | release-14c, f298424; release-14b, d9a9195 |
 | spare cells | about 1% to 2% of the cell area, every register within a stated reach of its domain's cluster | 1,102 cells in 58 clusters, 129.4 um2 (1.52%), every register within 19.9 um at placement (reach 20 um) and 20.5 um on the final layout (the views check allows 23 um) | release-14, d9a9195 |
 | scan chains | 16, one domain each, fast chains within 10% | 3 link, 12 core, 1 ring, within 0.5%; every chain shifts on the final database | release-14, d9a9195 |
 | controller pulses | two full-width pulses at every trigger phase, no runt | every phase at 1000 ps and 941 ps passes on the RTL and on the controller cells of the final netlist, zero delay and SDF at SS and FF | release-14, d9a9195 |
@@ -75,7 +78,7 @@ SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a row says otherw
 
 ## Closed and open
 
-Closed, each shown by release-14 and release-14b unless another run is named:
+Closed, each shown by release-14, release-14b and release-14c unless another run is named:
 
 * Credits and timeouts: credits are held back only from the second cycle after a beat takes the slot
   offered to a timeout event until an event enters L1, at most 34 link cycles at a time, so beats and
@@ -85,16 +88,16 @@ Closed, each shown by release-14 and release-14b unless another run is named:
   acceptance (specification, sections Timeouts and quarantine and Credits; interface specification,
   section Credits and section Key and timeout). `test=timeout` has the cases of every tag timing out (no
   beat), of tags 0 to 39 timing out while every request of tags 40 to 63 must be checked, of a 2 us outage
-  at an epoch of 16, of a final beat in its own tag's offered slot, and of the done queue at the credit
-  reserve; the former credit rule fails two of them, and each of four mutants of the new hold fails one
-  (run bench-8). The credit-hold model checks the bounds cycle by cycle, and the pipeline model returns
+  at an epoch of 16, of a final beat in its own tag's offered slot, of the done queue at the credit
+  reserve, and of idle tags beside timeouts (which catches sign-off's mutant 26 of release-14b); the former
+  credit rule fails two of them, and each of four mutants of the new hold fails one (run bench-8). The credit-hold model checks the bounds cycle by cycle, and the pipeline model returns
   credits whenever the done queue has room, which covers every hold (`make model`, run bench-8).
 * The documents give the requests around a `clk_link` stop (23 link cycles after the restart, counted while
   the clock runs) and the interface's timeout tick while `clk_core` is stopped.
 * The outline is frozen: the floorplan keeps release 1.0's core width, so the cells added since raise the
   utilization (57.2% after global placement) and not the die, and the die_area_um2 goal is met (20,103
   um2). The lock is compared in release-14, whose clone lies beside the project's folder.
-* `signoff run signoff/rbc.toml --release` passes on release 1.4 (run release-14b), release 1.3 (run
+* `signoff run signoff/rbc.toml --release` passes on release 1.4 (runs release-14b and release-14c), release 1.3 (run
   release-13b), release 1.2 (run release-12b), release 1.1 (run release-11b) and release 1.0.1 (run release-8).
 * The hand-off SDC files take their port reference registers as sign-off does: the views step writes each
   mode at each corner (SS, TT, FF) in a session of its own, with that corner's libraries and the final SPEF
