@@ -977,3 +977,16 @@ figure.
      - ``--release`` on release-14's build with the idle-tags case:
        SIGNOFF PASS, 29 checks, mutants 93.3% and 90.0% by the design's
        own bench (record: release-14)
+   * - ci-16
+     - f298424
+     - placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 57.2
+     - CI on a fresh clone of release 1.4 with an empty HOME: passed in
+       706 s. A first invocation that emptied the whole environment
+       (``env -i``) stopped at synthesis without ``FLOW_HOME``, the
+       machine's flow location; CI runs with the machine's environment

@@ -20,8 +20,8 @@ the same build redid no stage and passed again with every project script passing
 `signoff run signoff/rbc.toml --release` on that build passed at d9a9195 with a new surviving mutant
 (run release-14b); f298424 adds the bench case that catches it, and `--release` there passed the release
 bars with 93.3% and 90.0% (run release-14c). The commits after d9a9195 change the testbench, documents and
-records only, so the project's own scripts were not run again. CI passed on a fresh clone of f298424 with
-an empty HOME (run ci-16). The picture shows the final layout (stage `6_final`, no fill) with the cells
+records only, so the project's own scripts were not run again, and the commits after f298424 change only
+this README and the run records. CI passed on a fresh clone of f298424 with an empty HOME (run ci-16). The picture shows the final layout (stage `6_final`, no fill) with the cells
 coloured by unit and the spares in yellow; the congestion map at global routing is
 `runs/release-14-congestion.png`.
 
